@@ -15,6 +15,7 @@
     "rtl/mscg_fma_round.sv",
     "rtl/mscg_hold.sv",
     "rtl/mscg_ingress.sv",
+    "rtl/mscg_ingress_port.sv",
     "rtl/mscg_lza_predictor.sv",
     "rtl/mscg_prefix_adder.sv",
     "rtl/mscg_recip_seed.sv",
@@ -23,6 +24,7 @@
     "rtl/mscg_reset_sync.sv",
     "rtl/mscg_spine.sv",
     "rtl/mscg_status.sv",
+    "rtl/mscg_status_port.sv",
     "rtl/mscg_sync.sv",
     "rtl/mscg_tile.sv",
     "rtl/mscg_update.sv",
@@ -61,7 +63,9 @@
       "tb/yapok_mscg_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/cancel_vectors.txt"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -39,10 +39,12 @@
       "rtl/mscg_fifo_in.sv",
       "rtl/mscg_fifo_out.sv",
       "rtl/mscg_ingress.sv",
+      "rtl/mscg_ingress_port.sv",
       "rtl/mscg_regfile.sv",
       "rtl/mscg_reset_sync.sv",
       "rtl/mscg_spine.sv",
       "rtl/mscg_status.sv",
+      "rtl/mscg_status_port.sv",
       "rtl/mscg_sync.sv",
       "rtl/yapok_mscg.sv",
       "tb/mscg_model_pkg.sv",
@@ -50,7 +52,9 @@
       "tb/yapok_mscg_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/cancel_vectors.txt"
+    ],
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [

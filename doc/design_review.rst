@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, by working concrete cases
-through it. A second review of the plan added six cases (S1 to S6). Each row gives the failing case,
-its severity, the fix that is now in the specification, and the test or run that covers it. Bench runs
-are those of ``yapok_mscg_tb`` (selected by ``+test=NAME``).
+through it. A second review of the plan added six cases (S1 to S6), and cases that sign-off of the
+layouts found later are numbered from L1. Each row gives the failing case, its severity, the fix that
+is now in the specification, and the test or run that covers it. Bench runs are those of
+``yapok_mscg_tb`` (selected by ``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,13 @@ are those of ``yapok_mscg_tb`` (selected by ``+test=NAME``).
      - ``signoff run --early`` in shift mode on the placed tile and the top's floorplan, whose
        check of unconstrained endpoints finds every scan flop clocked, and later the whole
        sign-off timing in shift mode.
+   * - L1
+     - ``status_ready`` reaches the enable of a clock gate that synthesis inferred in the status
+       unit, through the unit's load condition. The gate's clock pin is reached ahead of its
+       registers, and the top missed setup by 105.5 ps at the slow corner (layout of 071e27e).
+     - high
+     - A skid register at the status port makes the load condition depend on registers alone,
+       and the port registers and the ingress packet counter sit in modules that synthesis leaves
+       out of inferred clock gating. No input port may reach a clock gate's enable.
+     - ``make check-gate-enables`` on both levels' synthesized netlists, and the top's sign-off
+       timing on its next layout.

@@ -356,6 +356,8 @@ Each flag is set when its event is seen and cleared once it has been sent in a s
 The first status word is presented no more than 60 ``core_clk`` cycles after the handshake of the
 step-scalar packet's last word, whatever the stall or the fabric does. ``status_valid`` stays high with
 the word unchanged until ``status_ready`` accepts it. The status buffer holds 24 words, one round.
+Inside the block ``status_ready`` reaches only the registers of the status port, and never the enable
+of a clock gate.
 
 Fabric streams
 --------------

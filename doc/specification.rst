@@ -150,6 +150,43 @@ and does not hold for the stall, so the count has no exception for stalls or fab
 A frozen tile skips the recursion and reports at once. A tile whose ``c1`` is zero is frozen before
 any result of the recursion reaches its coefficients.
 
+Status unit
+-----------
+
+``mscg_status`` stores each tile's zeta and frozen bit on the tile's report and sends the round's
+packets in shift order, two words per shift. A word is loaded into the status port
+(``mscg_status_port``) when the head shift has reported and the port's skid register is empty. The
+port is a registered-ready skid stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Register
+     - Function
+   * - ``status_data``, ``status_valid``
+     - output register, which drives the port and holds its word until ``status_ready`` accepts it
+   * - ``skid_data``, ``skid_valid``
+     - skid register, which takes the loaded word while the output register is held and passes it
+       on at the next handshake
+   * - ``status_empty``
+     - high when no round is active and the port holds no word, read by the ingress before it
+       accepts a header
+
+Because a word is loaded only while ``skid_valid`` is 0, the load condition depends on registers
+alone. A word loaded while the output register is free goes straight to it. The skid register
+therefore adds no cycle to the first word of a round, and with ``status_ready`` high the port sends
+one word per cycle.
+
+No input port may reach the enable of a clock gate through logic. An inferred gate's clock pin is
+reached well ahead of the registers it gates, and an input that arrives after its input delay cannot
+meet the enable's setup. The top's sign-off run on the layout of 071e27e missed setup by 105.5 ps at
+the slow corner because ``status_ready`` reached such an enable through the load condition.
+``status_ready`` now reaches the port's own registers only. The ingress packet counter, whose enable
+``ingress_valid`` reaches, is kept in ``mscg_ingress_port``. Synthesis leaves both port modules out of
+inferred clock gating, and ``make check-gate-enables`` holds the synthesized netlists of both levels
+to the rule.
+
 Tile
 ----
 
@@ -263,7 +300,8 @@ about 10,000 buffers.
    * - Unit
      - Contents
    * - ``mscg_ingress``
-     - packet parser, 4-entry skid buffer, ``ingress_ready``, chunk length register
+     - packet parser, 4-entry skid buffer, ``ingress_ready``, chunk length register, packet
+       counter (``mscg_ingress_port``)
    * - ``mscg_spine``
      - element issue, inbound credits, stall generation, abort, FIFO clear request, command bus,
        broadcast registers, idle tracking for header acceptance
@@ -273,7 +311,8 @@ about 10,000 buffers.
      - macro wrapper, Gray pointers, synchronizers, clear handshake, AXI4-Stream port registers,
        read and write pipelines, tlast count
    * - ``mscg_status``
-     - zeta collection, sticky flags, 24-word status buffer
+     - zeta collection, sticky flags, 24-word status buffer, skid stage at the status port
+       (``mscg_status_port``)
    * - ``mscg_reset_sync``, ``mscg_sync``
      - 2-flop reset synchronizer with the scan bypass, and 2-flop synchronizer
    * - ``mscg_clock_gate``
@@ -594,8 +633,9 @@ random state would keep the synchronizers at their start values until the first 
        initial-coefficients packet, freeze and initial-coefficients packets right behind a sweep
    * - ``arith``
      - arithmetic limits (zeros, subnormals, infinities, NaN, overflow, ``den`` near
-       2\ :sup:`126` and 2\ :sup:`-126`), and recursions in which ``sigma * alpha_k`` is exactly
-       -(192 + s)/256 on shift s, so that ``c2`` cancels to about 1/4
+       2\ :sup:`126` and 2\ :sup:`-126`), recursions in which ``sigma * alpha_k`` is exactly
+       -(192 + s)/256 on shift s, so that ``c2`` cancels to about 1/4, and 16 recursions from
+       ``tests/cases/cancel_vectors.txt`` in which ``c2`` cancels about twelve places on every shift
    * - ``fma_corners``
      - operands aimed at the FMA units' corners in every tile (overflow boundary, massive
        cancellation, rounding decided by the sticky bit, long carry chains, every normalisation
@@ -610,14 +650,50 @@ random state would keep the synchronizers at their start values until the first 
        and an access in the first cycle after the reset
    * - ``resets``
      - both resets together at the minimum length, in any order and overlap, from a random state and in
-       each cycle of a transfer between the clocks, a second core reset in each cycle of the FIFO
-       clear handshake that follows the first, and a core reset with ``scan_mode`` set, in which
+       each cycle of a transfer between the clocks, each reset in each of 24 cycles after the
+       inbound handshake of a lone pair, a second core reset in each cycle of the FIFO clear
+       handshake that follows the first, and a core reset with ``scan_mode`` set, in which
        ``ingress_ready`` must rise 2 cycles earlier than in functional mode because the
        synchronizers are bypassed
    * - ``status_stall``
      - step scalars during a stall longer than 60 cycles, and ``status_ready`` held low
    * - ``random``
      - random packets, chunk lengths, fabric gaps and backpressure, checked against the model
+
+The reset tests are listed below against the rules of the Resets section. Every run starts with
+both resets asserted before the first clock edge and held for the minimum length, and the gate-level
+runs of the sign-off repeat every run from three random states and from all ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Test
+     - Run
+   * - core reset alone, in mid-traffic
+     - ``core_reset``: during a sweep with an outbound port held, during a recursion, and with full
+       inbound FIFOs under a stall
+   * - fabric reset alone, in mid-traffic
+     - ``fab_reset``: while streaming, during a stall, and while idle
+   * - access in the first cycle after a core reset
+     - ``core_reset`` and ``resets``: the ingress offers the next packet in the first cycle after
+       the release, and ``ingress_ready`` must stay low until the clear ends
+   * - access in the first cycle after a fabric reset
+     - ``fab_reset`` and ``resets``: every inbound port offers its next pair in the first
+       ``fab_clk`` cycle after the release
+   * - minimum length
+     - every reset of every run is held for 16 cycles of each clock
+   * - both resets together
+     - ``resets``: at a random point of random traffic, in reset cases of kind 2, and in the lone
+       pair's sweep
+   * - random start state
+     - ``resets``: both resets at a random point of random traffic, and the sign-off's gate-level
+       runs from random states
+   * - each cycle of a transfer between the clocks
+     - ``resets``: each reset 0 to 7 cycles into a stream of Gray-coded pointer updates, each
+       reset 0 to 23 cycles after the inbound handshake of a lone pair, whose output word reaches
+       the fabric port 26 cycles after that handshake, and a second core reset in each cycle of the
+       clear handshake
 
 ``FIGURE elements_per_cycle`` is the number of residual elements accepted at the ingress in a window of
 4,000 consecutive ``core_clk`` cycles, divided by 4,000. The window starts 128 cycles after the
@@ -633,7 +709,8 @@ registers.
 
 The project's scripts cover the scan shift simulation through all chains, a short four-state
 simulation in which no control output is unknown after reset, flat timing across both levels, the
-insertion delay and skew across tiles and top, and the sum of the two levels' static drops.
+insertion delay and skew across tiles and top, the sum of the two levels' static drops, and the rule
+that no input port reaches a clock gate's enable.
 
 RTL freeze
 ----------

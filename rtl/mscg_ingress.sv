@@ -36,7 +36,6 @@ module mscg_ingress
   logic                  port_pending;
   logic                  port_last;
   logic                  port_residual;
-  logic [CHUNK_BITS-1:0] port_remaining;
 
   assign handshake = ingress_valid & ingress_ready;
   assign header_handshake = handshake & ~port_pending;
@@ -45,33 +44,23 @@ module mscg_ingress
   assign port_length_one = ingress_data[15:0] == 16'd1;
   assign port_type_residual = ingress_data[31:28] == PKT_RESIDUAL;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      port_pending <= 1'b0;
-      port_last <= 1'b0;
-      port_residual <= 1'b0;
-    end else if (header_handshake) begin
-      port_pending <= ~port_length_zero;
-      port_last <= port_length_one;
-      port_residual <= port_type_residual & ~abort;
-    end else begin
-      if (payload_handshake) begin
-        port_pending <= ~port_last;
-        port_last <= port_remaining == CHUNK_BITS'(2);
-      end
-      if (abort) begin
-        port_residual <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (header_handshake) begin
-      port_remaining <= ingress_data[15:0];
-    end else if (payload_handshake) begin
-      port_remaining <= port_remaining - 1'b1;
-    end
-  end
+  // packet counter
+  // ingress_valid reaches the counter's enable, so the counter is kept in a module that is left
+  // out of inferred clock gating. An inferred gate's enable cannot be met after the input delay.
+  mscg_ingress_port u_port (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .header_handshake  (header_handshake),
+    .payload_handshake (payload_handshake),
+    .length            (ingress_data[15:0]),
+    .length_zero       (port_length_zero),
+    .length_one        (port_length_one),
+    .type_residual     (port_type_residual),
+    .abort             (abort),
+    .port_pending      (port_pending),
+    .port_last         (port_last),
+    .port_residual     (port_residual)
+  );
 
   // port register
   logic        word_valid;

@@ -65,7 +65,6 @@ module mscg_status
   logic                  first_shift;
   logic                  last_shift;
 
-  assign output_free = ~status_valid | status_ready;
   assign head_reported = |(current & reported);
   assign head_frozen = |(current & frozen_store);
   assign head_tlast = |(current & tlast_flag);
@@ -149,28 +148,31 @@ module mscg_status
     end
   end
 
-  // output register
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      status_valid <= 1'b0;
-    end else if (load) begin
-      status_valid <= 1'b1;
-    end else if (status_ready) begin
-      status_valid <= 1'b0;
-    end
-  end
+  // status port
+  // status_ready reaches only the registers of the port module, which is left out of inferred
+  // clock gating. An inferred gate's enable cannot be met after the input delay.
+  logic [31:0] load_data;
+  logic        valid_next;
 
-  always_ff @(posedge core_clk) begin
-    if (load) begin
-      status_data <= second_word ? head_zeta : header_word;
-    end
-  end
+  assign load_data = second_word ? head_zeta : header_word;
+
+  mscg_status_port u_port (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .load         (load),
+    .load_data    (load_data),
+    .output_free  (output_free),
+    .valid_next   (valid_next),
+    .status_data  (status_data),
+    .status_valid (status_valid),
+    .status_ready (status_ready)
+  );
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       status_empty <= 1'b1;
     end else begin
-      status_empty <= ~(round_start | round_active & ~(load_second & last_shift)) & ~(load | status_valid & ~status_ready);
+      status_empty <= ~(round_start | round_active & ~(load_second & last_shift)) & ~valid_next;
     end
   end
 

@@ -17,6 +17,8 @@ module yapok_mscg_tb;
   localparam int CHUNK_MARGIN = 16;
   localparam int CROSSING_CYCLES = 5;
   localparam int MEMORY_WORDS = 8192;
+  localparam int CANCEL_VECTORS = 16;
+  localparam int GRAY_OFFSETS = 24;
 
   // arrays of queues are sized to a power of two, because Verilator 5.046 mixes up
   // the queues of such an array with 12 entries when they are indexed in a loop
@@ -212,6 +214,9 @@ module yapok_mscg_tb;
   int plan_chunk = 1;
   int plan_count[NUM_SHIFTS];
   int plan_length[NUM_SHIFTS];
+
+  // sigma, alpha_k and c2 of the cancelling recursions
+  logic [31:0] cancel_vectors[3*CANCEL_VECTORS];
 
   // fabric memory of each shift's (x, p) vector
   logic [63:0] fabric_memory[NUM_SHIFTS][MEMORY_WORDS];
@@ -1529,6 +1534,23 @@ module yapok_mscg_tb;
       void'(queue_sweep(32, 1'b0, 1'b1, 1'b0, -1, -1));
     end
     wait_quiet(5000, "the cancelling recursions");
+
+    // c2 cancels about twelve places on every shift, with the operands of tests/cases
+    $readmemh("tests/cases/cancel_vectors.txt", cancel_vectors);
+    for (int v = 0; v < CANCEL_VECTORS; v++) begin
+      if (fp_fma(cancel_vectors[3*v], cancel_vectors[3*v+1], FP_ONE) !== cancel_vectors[3*v+2]) begin
+        fail($sformatf("cancel vector %0d: fma(%h, %h, 1) is %h in the model and %h in the file", v,
+                       cancel_vectors[3*v], cancel_vectors[3*v+1], fp_fma(cancel_vectors[3*v], cancel_vectors[3*v+1], FP_ONE),
+                       cancel_vectors[3*v+2]));
+      end
+      for (int s = 0; s < NUM_SHIFTS; s++) begin
+        send_shift(s, cancel_vectors[3*v]);
+        send_init(s);
+      end
+      send_scalars(cancel_vectors[3*v+1], fp_power(-24));
+      void'(queue_sweep(32, 1'b0, 1'b1, 1'b0, -1, -1));
+    end
+    wait_quiet(8000, "the recursions with c2 near 2^-12");
   endtask
 
   // directed operands through the three update units of every tile
@@ -1760,6 +1782,38 @@ module yapok_mscg_tb;
     wait_quiet(4000, $sformatf("the sweep after reset case %0d offset %0d", kind, offset));
   endtask
 
+  // One pair crosses the block alone, and the reset falls a given number of cycles after its
+  // inbound handshake. Its output word reaches fab_out 26 cycles after that handshake, so offsets
+  // 0 to 23 fall on the inbound pointer's crossing, the tile and most of the outbound crossing.
+  task automatic gray_reset_case(input int kind, input int offset);
+    int target;
+    int start;
+    target = inbound_accepted[0] + 1;
+    start = fab_cycle;
+    void'(sweep(1, 1'b0));
+    while (inbound_accepted[0] < target && fab_cycle - start < 2000) begin
+      @(posedge fab_clk);
+    end
+    if (kind == 1) begin
+      repeat (offset) @(posedge fab_clk);
+      fab_reset(0.05);
+      void'(queue_sweep(1, 1'b0, 1'b0, 1'b0, -1, -1));
+      finish_residual_after_abort(2000);
+    end else begin
+      repeat (offset) @(posedge core_clk);
+      if (kind == 0) begin
+        core_reset(0.05);
+        configure(1, 2);
+        wait_fabric_quiet(2000, "the rest of the interrupted inbound pair");
+      end else begin
+        both_resets(0.05);
+        configure(1, 1);
+      end
+      void'(sweep(1, 1'b0));
+    end
+    wait_quiet(3000, $sformatf("the pair after reset kind %0d at offset %0d of a lone transfer", kind, offset));
+  endtask
+
   task automatic run_resets();
     watchdog_cycles = 30000;
     start_block(24);
@@ -1781,6 +1835,14 @@ module yapok_mscg_tb;
       reset_case(1, offset);
       reset_case(2, offset);
       reset_case(3, offset);
+    end
+
+    // a reset in each cycle of a lone pair's round trip between the clocks
+    send_chunk(1);
+    for (int offset = 0; offset < GRAY_OFFSETS; offset++) begin
+      gray_reset_case(0, offset);
+      gray_reset_case(1, offset);
+      gray_reset_case(2, offset);
     end
 
     // a second core reset in each cycle of the fifo clear handshake after the first

@@ -3,10 +3,11 @@ CHECKS_TIMEOUT := timeout 60
 CHECKS_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps
 CHECKS_IVERILOG := iverilog -g2012
 CHECKS_VECTORS := tests/cases/fma_vectors.txt
+CHECKS_CANCEL_VECTORS := tests/cases/cancel_vectors.txt
 CHECKS_MODEL_SOURCES := rtl/mscg_pkg.sv tb/mscg_model_pkg.sv tests/fma_model_tb.sv
 CHECKS_UNIT_SOURCES := rtl/mscg_pkg.sv tests/fma_unit_tb.sv
 
-.PHONY: check-model check-fma fma-vectors
+.PHONY: check-model check-fma fma-vectors cancel-vectors
 
 # A testbench run passes only with exit status 0 and a last line of "N passed, 0 failed",
 # so a crash, a time-out or a run that stops early fails as well.
@@ -47,6 +48,8 @@ check-model: $(CHECKS_DIR)/gen_fma_vectors $(CHECKS_DIR)/fma_model_tb/fma_model_
 	@$(call checks_require,vvp)
 	$(CHECKS_DIR)/gen_fma_vectors > $(CHECKS_DIR)/fma_vectors.txt
 	cmp tests/cases/fma_vectors.txt $(CHECKS_DIR)/fma_vectors.txt
+	$(CHECKS_DIR)/gen_fma_vectors -c > $(CHECKS_DIR)/cancel_vectors.txt
+	cmp $(CHECKS_CANCEL_VECTORS) $(CHECKS_DIR)/cancel_vectors.txt
 	$(CHECKS_DIR)/gen_fma_vectors -t > $(CHECKS_DIR)/recip_seed_table.txt
 	$(call checks_run,$(CHECKS_DIR)/fma_model_tb/fma_model_tb +verilator+quiet +vectors=$(CHECKS_VECTORS) +seed_table=$(CHECKS_DIR)/recip_seed_table.txt,$(CHECKS_DIR)/fma_model_verilator.log)
 	$(call checks_run,vvp -n $(CHECKS_DIR)/fma_model_tb.vvp +vectors=$(CHECKS_VECTORS) +seed_table=$(CHECKS_DIR)/recip_seed_table.txt,$(CHECKS_DIR)/fma_model_icarus.log)
@@ -57,3 +60,7 @@ check-fma: $(CHECKS_DIR)/fma_unit_tb/fma_unit_tb
 fma-vectors: $(CHECKS_DIR)/gen_fma_vectors
 	$(CHECKS_DIR)/gen_fma_vectors > $(CHECKS_DIR)/fma_vectors.txt
 	cp $(CHECKS_DIR)/fma_vectors.txt $(CHECKS_VECTORS)
+
+cancel-vectors: $(CHECKS_DIR)/gen_fma_vectors
+	$(CHECKS_DIR)/gen_fma_vectors -c > $(CHECKS_DIR)/cancel_vectors.txt
+	cp $(CHECKS_DIR)/cancel_vectors.txt $(CHECKS_CANCEL_VECTORS)

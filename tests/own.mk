@@ -2,8 +2,11 @@ LAYOUT_TILE_DB ?= build/mscg_tile/results/asap7/mscg_tile/base/6_final.odb
 LAYOUT_TOP_DB ?= build/yapok_mscg/results/asap7/yapok_mscg/base/6_final.odb
 DROP_TILE_REPORT ?= build/signoff/mscg_tile/report.json
 DROP_TOP_REPORT ?= build/signoff/yapok_mscg/report.json
+GATE_TILE_NETLIST ?= build/mscg_tile/results/asap7/mscg_tile/base/1_2_yosys.v
+GATE_TOP_NETLIST ?= build/yapok_mscg/results/asap7/yapok_mscg/base/1_2_yosys.v
+GATE_TILE_LIB ?= build/mscg_tile/results/asap7/mscg_tile/base/mscg_tile_slow.lib
 
-.PHONY: check-reset check-layout-tile check-layout-top check-drop
+.PHONY: check-reset check-layout-tile check-layout-top check-drop check-gate-enables
 
 # four-state simulation from an unknown start through both resets
 check-reset:
@@ -20,3 +23,14 @@ check-layout-top:
 # static drop of both levels added per rail
 check-drop:
 	scripts/drop_sum.py $(DROP_TILE_REPORT) $(DROP_TOP_REPORT)
+
+# no input port of either level reaches a clock gate's enable through logic
+check-gate-enables:
+	@command -v sta > /dev/null || { echo "sta not found" >&2; exit 1; }
+	status=0; \
+	GATE_DESIGN=mscg_tile GATE_NETLIST=$(GATE_TILE_NETLIST) \
+	  timeout 900 sta -no_init -no_splash -exit scripts/check_gate_enables.tcl 2>&1 | grep -v '^Warning 1212' || status=1; \
+	GATE_DESIGN=yapok_mscg GATE_NETLIST=$(GATE_TOP_NETLIST) \
+	  GATE_MACRO_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(GATE_TILE_LIB)" \
+	  timeout 900 sta -no_init -no_splash -exit scripts/check_gate_enables.tcl 2>&1 | grep -v '^Warning 1212' || status=1; \
+	exit $$status

@@ -18,9 +18,10 @@ opt -purge
 
 # clock gates
 # Modules that hold an RTL clock gate are left out, so that no two gates are chained.
+# The port modules are left out as well, because an input port cannot meet a gate's enable.
 # The test enable is tied low here and joined to scan_en with the scan flops.
 clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 8 \
-  * t:mscg_clock_gate* %m %d
+  * t:mscg_clock_gate* %m %d t:mscg_ingress_port* %M %d t:mscg_status_port* %M %d
 
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
