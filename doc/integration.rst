@@ -1,49 +1,356 @@
 Integration notes
 =================
 
-Yapok-MSCG sits beside a Wilson-kernel engine, which drives its west ports on ``core_clk``, and is
-connected to the network-on-chip port over its north ports on ``fab_clk``. This chapter gives the
-rules that the neighbours must keep. The port behaviour itself is specified in the interface chapter.
+Yapok-MSCG is one hard block, ``yapok_mscg``, of 378.216 x 312.93 um. It sits beside a Wilson-kernel
+engine, which drives its west ports on ``core_clk``, and is joined to the network-on-chip port over
+its north ports on ``fab_clk``. The 12 tiles (``mscg_tile``) and the 24 ``fakeregfile_128x64``
+macros are placed inside it. The behaviour at the ports is specified in the interface chapter.
 
-Fabric rules
+The block is not signed off. The views and figures below come from the best routed databases, the
+tile layout of commit 8c8b892 and the top layout of commit 071e27e, and the release run will
+replace them.
+
+Run figures
+-----------
+
+Every figure that the layout sets is kept in the table below, so that a new run changes this table
+only. The top sign-off run is ``signoff run`` on the top layout of 071e27e, started at 04:47 UTC on
+2026-12-23, and the tile sign-off run is that on the tile layout of 8c8b892, started at 03:54 UTC.
+The flat clock runs are the project's clock tree script on the netlists and parasitics of both
+sign-off runs, by ``make check-clocks`` at the slow corner and with the same inputs at the fast
+corner. The scan run is ``make check-scan-top`` on the top layout of 071e27e, and the hand-off run is
+``make handoff`` on the same databases.
+
+Corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V) and fast (FF). Figures that rest on the
+typical-only ``fakeregfile_128x64`` model are marked as estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Figure
+     - Value
+     - Run
+   * - ``core_clk`` mean arrival at the port registers
+     - slow 634.9 ps, typical 503.5 ps, fast 430.0 ps
+     - top sign-off
+   * - ``fab_clk`` mean arrival at the port registers
+     - slow 271.7 ps, typical 215.4 ps, fast 183.5 ps
+     - top sign-off
+   * - largest distance of a port register from that mean
+     - ``core_clk`` 52.9, 42.4, 39.1 ps, ``fab_clk`` 31.7, 30.7, 30.8 ps (slow, typical, fast)
+     - top sign-off
+   * - ``core_clk`` insertion delay, latest register of tiles and top
+     - slow 762.5 ps, fast 531.1 ps, typical not measured
+     - flat clock runs
+   * - ``core_clk`` skew across tiles and top
+     - slow 153.9 ps, fast 122.9 ps
+     - flat clock runs
+   * - ``fab_clk`` insertion delay
+     - slow 331.0 ps, fast 234.2 ps, typical not measured
+     - flat clock runs
+   * - clock tree path of the Liberty views, rising edge, minimum to maximum
+     - ``core_clk`` slow 408.4 to 700.3 ps, typical 339.0 to 569.3 ps, fast 299.4 to 495.4 ps.
+       ``fab_clk`` slow 82.3 to 299.2 ps, typical 63.6 to 245.4 ps, fast 53.9 to 215.8 ps
+     - hand-off
+   * - worst setup slack in func mode
+     - slow -105.5 ps (``status_ready``), typical +3.8 ps, fast +60.5 ps
+     - top sign-off
+   * - static drop, tile
+     - VDD 0.40%, VSS 0.38%
+     - tile sign-off
+   * - static drop, top (estimate)
+     - VDD 2.54%, VSS 3.24%
+     - top sign-off
+   * - static drop, tile and top added (estimate)
+     - VDD 2.94%, VSS 3.62%
+     - ``make check-drop`` on both sign-off runs
+   * - power on the workload, typical corner (estimate)
+     - 435.7 mW, of which the tiles take 182.8 mW (15.23 mW each), the FIFO macros 199.5 mW and the
+       top's own cells 53.4 mW
+     - top sign-off
+   * - scan chain lengths
+     - 1,214 flops in each of chains 0 to 23, and 2,655, 2,654, 2,099 and 2,098 flops in chains 24
+       to 27, so 34,445 flops on ``core_clk`` and 4,197 on ``fab_clk``
+     - scan run
+
+Clocks
+------
+
+``core_clk`` enters on the west edge and ``fab_clk`` on the north edge. The two clocks are
+asynchronous, and every crossing between them lies inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``core_clk``
+     - ``fab_clk``
+   * - period in func mode
+     - 1,000 ps
+     - 909 ps
+   * - period in shift mode
+     - 10,000 ps
+     - 10,000 ps
+   * - uncertainty, setup and hold
+     - 30 ps, 8 ps
+     - 30 ps, 8 ps
+   * - driver at the clock port
+     - ``BUFx4_ASAP7_75t_L``
+     - ``BUFx4_ASAP7_75t_L``
+   * - insertion delay limit at the slow corner
+     - 595 ps (520 ps planned)
+     - 350 ps (300 ps planned)
+   * - skew limit across tiles and top
+     - 100 ps
+     -
+
+Insertion delay counts from the clock port to the latest register, with the port's driver and the
+5% late derate. The built ``core_clk`` tree misses both of its limits at the slow corner, while
+``fab_clk`` meets its limit (see Run figures).
+
+The port budgets count from the mean clock arrival at the block's port registers. The kernel
+engine's registers on the west streams must therefore be clocked at the mean ``core_clk`` arrival of
+the run figures, and the fabric port's registers at the mean ``fab_clk`` arrival, at every corner. A
+chip tree builder that reads the Liberty views sees the block's clock pins with the clock tree paths
+of the run figures, which are taken without the port's driver and derate.
+
+Port timing
+-----------
+
+Input and output delays are the neighbours' share of the cycle, counted from the mean clock arrival
+at the port registers. Every minimum delay is 0 ps. Every input, the clocks included, is driven by a
+``BUFx4_ASAP7_75t_L``, and each output drives the load below. Pins alternate between the two layers
+of their group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 12 16 16 16
+
+   * - Ports
+     - Edge, layers
+     - Clock
+     - func delay, load
+     - shift delay, load
+     - Neighbour
+   * - ``ingress_data``, ``ingress_valid``, ``status_ready`` (in)
+     - west, M4 M6
+     - ``core_clk``
+     - 400 ps
+     - 4,000 ps
+     - kernel engine
+   * - ``ingress_ready``, ``status_data``, ``status_valid`` (out)
+     - west, M4 M6
+     - ``core_clk``
+     - 400 ps, 4 fF
+     - 4,000 ps, 8 fF
+     - kernel engine
+   * - ``fab_in_tdata``, ``fab_in_tvalid``, ``fab_in_tlast``, ``fab_out_tready`` (in)
+     - north, M5 M7
+     - ``fab_clk``
+     - 450 ps
+     - 4,000 ps
+     - fabric port
+   * - ``fab_in_tready``, ``fab_out_tdata``, ``fab_out_tvalid``, ``fab_out_tlast`` (out)
+     - north, M5 M7
+     - ``fab_clk``
+     - 450 ps, 8 fF
+     - 4,000 ps, 8 fF
+     - fabric port
+   * - ``scan_in[27:0]`` (in, M4), ``scan_out[27:0]`` (out, M6)
+     - west, M4 M6
+     - chains 0 to 25 ``core_clk``, 26 and 27 ``fab_clk``
+     - 400 ps, 4 fF
+     - 4,000 ps, 8 fF
+     - tester
+   * - ``scan_en`` (in)
+     - west, M6
+     - both
+     - held at 0
+     - 4,000 ps on each clock
+     - tester
+   * - ``scan_mode`` (in)
+     - west, M4
+     - static
+     - held at 0
+     - held at 1
+     - tester
+   * - ``core_rst_n``, ``fab_rst_n`` (in)
+     - west M4, north M5
+     - asynchronous
+     - 909 ps inside, no hold check
+     - as in func
+     - kernel engine, fabric port
+
+In the latest top sign-off run, ``status_ready`` misses its 400 ps budget by 105.5 ps at the slow
+corner, on its path to the clock-gate enables of the status unit. In the present RTL
+``status_ready`` reaches only the registers of the status port, and the next layout's run will
+measure that path again. The reset ports are asserted
+asynchronously and released through synchronizers, so their paths inside the block are bounded by
+909 ps from the port and have no hold check.
+
+The west pins lie at the height of the spine. From south to north they are the status group
+(y = 116.2 to 132.1 um), ``core_clk``, ``core_rst_n``, ``scan_en`` and ``scan_mode`` (133.0 to
+134.5 um), and the ingress group (135.4 to 151.3 um). The scan ports of each tile row lie beside the
+row's lower half, and those of the top's own chains beside the logic row, over y = 5.3 to 277.4 um.
+On the north edge the pins of shift ``s`` lie over its FIFO pair, at a pitch of about 30.8 um from
+x = 7.5 um for shift 0 to x = 376.8 um for shift 11, with the inbound port in the pair's west half
+and the outbound port in its east half. ``fab_clk`` (M7) and ``fab_rst_n`` (M5) lie at x = 192.0
+and 192.2 um, between shifts 5 and 6. The LEF gives every pin's exact shape.
+
+Stream rules
 ------------
+
+After any core reset the kernel engine sends the shift values, the chunk length and the initial
+coefficients before the first sweep. Each iteration is then a step-scalar packet followed by one
+residual packet of chunk-length elements. The block accepts a packet header only when it is idle, so
+the kernel engine can offer the next packet at once and needs no timer.
 
 The spine issues an element only when every inbound FIFO holds its pair, and each inbound FIFO holds
 128 pairs. The fabric must therefore keep the 12 inbound streams within 96 elements of each other.
 A wider skew fills the FIFO of the leading shift while the spine waits for the lagging one, and the
 block then waits for the fabric in every shift.
 
-The fabric must deliver a sweep's pair only after the previous sweep's updated pair for the same
-element has been accepted at ``fab_out``. The block keeps no copy of the vectors, so the pair read
+The fabric must deliver a sweep's pairs only after the previous sweep's updated pairs for the same
+elements have been accepted at ``fab_out``. The block keeps no copy of the vectors, so the pair read
 back must be the one that it wrote.
 
-A chunk-length packet must reach the block before the fabric starts the pairs of the next chunk, since
-each fabric port takes the chunk length at the start of a chunk.
+A chunk-length packet must reach the block before the fabric starts the pairs of the next chunk,
+because each fabric port takes the chunk length at the start of a chunk.
 
-After a core reset alone, the fabric starts no new inbound packet until the kernel engine has
-configured the block again. An outbound packet that a core reset interrupts ends with a void word
-carrying ``fab_out_tlast``, which the fabric discards together with the rest of that packet.
-
-Kernel-engine rules
--------------------
-
-``core_rst_n`` is shared with the kernel engine, so both ends of the west streams reset together.
-After any reset the kernel engine sends the shift values, the chunk length and the initial
-coefficients before the first sweep. Each iteration is a step-scalar packet followed by one residual
-packet of chunk-length elements. The block accepts a packet header only when it is idle, so the kernel
-engine can send the next packet at once and needs no timer.
-
-Clocks
+Resets
 ------
 
-The neighbours' clock trees are balanced to the block's planned insertion delay: 520 ps on
-``core_clk`` at the slow corner, including the port's driver and the 5% late derate, and 300 ps on
-``fab_clk``. The port budgets of 400 ps on the west edge and 450 ps on the north edge count from the
-mean clock arrival at the port registers.
+Each reset must be held low for at least 16 cycles of ``core_clk`` and 16 cycles of ``fab_clk``
+(16 ns in func mode, 160 ns in shift mode), with both clocks running, because every register except
+the reset synchronizers is reset synchronously. Both resets may be applied together, in any order
+and overlap. ``core_rst_n`` is shared with the kernel engine and ``fab_rst_n`` with the fabric port.
+After the release each synchronizer adds 2 cycles of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - Core reset alone
+     - Fabric reset alone
+   * - ``ingress_ready``
+     - 0 during the reset
+     - unchanged, and the rest of a residual packet in progress is accepted and discarded
+   * - ``status_valid``
+     - 0 during the reset
+     - unchanged, and the next status packets carry the aborted flag
+   * - ``fab_in_tready``
+     - 0 until the FIFO is cleared, then the rest of an interrupted inbound packet is accepted and
+       discarded up to and including its ``fab_in_tlast`` word
+     - 0 during the reset and until the FIFO is cleared
+   * - ``fab_out_tvalid``
+     - a word on offer stays on offer until accepted, an open packet is then closed by one void
+       word (``tdata`` 0, ``fab_out_tlast`` 1), and the FIFO is cleared
+     - 0 during the reset
+
+A core reset clears the shift values, the chunk length, the coefficients and the frozen states. A
+fabric reset alone keeps them and aborts the sweep in progress. The neighbours must keep this order:
+
+* After a core reset, the fabric starts no new inbound packet until the kernel engine has configured
+  the block again.
+* The fabric discards a void word together with the rest of the packet that it closes.
+* After a fabric reset alone, the kernel engine learns of the abort from the aborted flag of the
+  next status packets.
 
 Power
 -----
 
-The top's static drop is computed from feed points on the straps under each bump of the chip's bump
-map, with each ``fakeregfile_128x64`` macro taken at 2.5 mW. Of the 3% allowed on each rail, the tile
-takes 0.5% and the top 2.5%.
+The block has two supply ports, ``VDD`` and ``VSS``, each made of M9 straps 1.6 um wide that run
+over the full height of the block at a pitch of 21.6 um. The 17 ``VDD`` straps start at
+x = 16.48 um and the 18 ``VSS`` straps at x = 5.68 um, so the two alternate every 10.8 um. M8 and M9
+carry power only, and the block routes signals on M1 to M7. The tile's supply pins are M6 straps,
+which the top's grid joins.
+
+Of the 3% static drop allowed on each rail, 0.5% is the tile's and 2.5% the top's, because the drops
+of the two levels add. The drops of the run figures were computed on the workload's power at the
+typical corner and 0.7 V, with every M9 strap held at the supply along its whole length. Each
+``fakeregfile_128x64`` counts with 8.3 mW, its typical Liberty power on the workload (5.8 mW) and
+the plan's 2.5 mW added. The top misses its share on both rails and the sum misses 3% on ``VSS``.
+The figures hold only when the chip's grid feeds every strap. The plan computes the top's drop from
+feed points along the straps under each bump of the chip's bump map, which has not been given, so
+the figures will change with the real feed.
+
+The power of the run figures comes from the testbench's sustained workload, with every tile counted
+at the power of its own sign-off run. The FIFO macros' share rests on the typical-only model, so the
+total is an estimate.
+
+Test
+----
+
+The block has full scan with 28 chains, each in one clock domain, so no lockup latch is needed.
+Chain ``2t + c`` is chain ``c`` of tile ``t``. Chains 24 and 25 hold the top's ``core_clk``
+registers and chains 26 and 27 its ``fab_clk`` registers. The chain lengths are in the run figures.
+
+In shift mode both clocks run at 10 ns (100 MHz), and ``scan_en`` and ``scan_mode`` are held at 1.
+``scan_in`` is launched and ``scan_out`` sampled with the 4,000 ps budgets of the port timing table.
+A full load takes as many shift cycles as the longest chain has flops. In func mode both scan
+controls are 0.
+
+Every clock gate takes ``scan_en`` on its test-enable pin, so each gated clock runs while
+``scan_en`` is 1. When ``scan_mode`` is 1, each reset synchronizer passes its reset port straight
+through, so the tester controls the resets directly, and after a core reset ``ingress_ready`` rises
+2 cycles earlier than in func mode.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views below into ``build/handoff`` from the final databases of both
+levels, in about 4 minutes on 4 threads. ``manifest.txt`` lists every file with its size and
+SHA-256 sum and the commit of the checkout that wrote it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - File
+     - Contents and use
+     - Rests on
+   * - ``yapok_mscg.gds``, ``mscg_tile.gds``
+     - layout of each level. The top's contains the tile's, but not the ``fakeregfile_128x64``
+       layout, which the kit does not have, so the chip merges the macro's own layout.
+     - final databases
+   * - ``yapok_mscg.lef``
+     - abstract (``write_abstract_lef``), with the signal pins on the north and west edges, the
+       supply pins on M9, and M1 to M9 blocked over the whole block
+     - top's final database
+   * - ``mscg_tile.lef``
+     - the tile's abstract, as the top was built with it
+     - tile's final database
+   * - ``yapok_mscg.v``, ``mscg_tile.v``
+     - scan-inserted netlists. The top's holds the 12 tiles and the 24 macros as cells, and the
+       tile's netlist defines ``mscg_tile``.
+     - final databases
+   * - ``yapok_mscg_CORNER.lib``
+     - timing model of the top at the slow, fast and typical corners, for timing the chip with the
+       block as one cell (estimate)
+     - the tile's view of the same corner, and the macro's typical Liberty at every corner
+   * - ``mscg_tile_CORNER.lib``
+     - timing model of the tile at each corner, as the top was timed with it
+     - tile's final database
+   * - ``yapok_mscg_CORNER.spef``, ``mscg_tile_CORNER.spef``
+     - parasitics of each level's own nets, for timing the chip with the netlists. The tile's file
+       is read once for each tile instance, with ``read_spef -path``.
+     - OpenROAD extraction with the kit's rules
+   * - ``yapok_mscg_MODE.sdc``, ``mscg_tile_MODE.sdc``
+     - constraints of the ``func`` and ``shift`` modes in ps and fF, for timing the netlists
+     - the project's constraints of each mode
+
+Each timing model is written by ``write_timing_model`` in a session of its own corner, because with
+several corners loaded every view takes the slow clock-to-output. The session reads the clocks
+alone, without driver, uncertainty, derate or exceptions, which the chip applies itself. The scan
+controls are left free, so the arcs cover both modes. The top's arcs through the FIFO macros rest on
+the macro's typical model, without the 10% derate that sign-off adds to it, so the top's views are
+estimates.
+
+The kit's extraction rules hold one process corner, so the three SPEF files of a level come from one
+extraction and differ only in their date line. The SDC files are the mode constraints as read on
+the final database with its parasitics at the slow corner and written out again. Their port delays
+name as reference pin the clock pin of one port register, which the project's constraints choose to
+stand for the mean clock arrival of the port registers.
