@@ -33,10 +33,15 @@ TOP_CTS_VARS = PRE_CTS_TCL POST_CTS_TCL FLOW_SDC SKIP_CTS_REPAIR_TIMING HOLD_SLA
   CTS_BUF_LIST CTS_BUF_DISTANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_ARGS MIN_CLK_ROUTING_LAYER \
   CORNERS SLOW_LIB_FILES FAST_LIB_FILES LAYER_PARASITICS_FILE DONT_USE_CELLS
 TOP_CTS_FILES = $(ROOT)/flow/scripts/top_cts.tcl $(ROOT)/flow/scripts/post_cts.tcl $(ROOT)/flow/scripts/top_post_cts.tcl \
+  $(ROOT)/flow/scripts/top_clock_zones.tcl $(ROOT)/flow/scripts/top_clock_trunk.tcl $(ROOT)/flow/scripts/top_scan_order.tcl \
+  $(ROOT)/flow/scripts/top_floorplan.tcl \
   $(addprefix $(ROOT)/flow/constraints/yapok_mscg,.sdc _func.sdc _clocks.sdc _ports.sdc _scan.sdc)
 TOP_ROUTE_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT \
   SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL \
   DETAILED_ROUTE_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DONT_USE_CELLS
+TOP_ECO_VARS = SLEW_MARGIN CAP_MARGIN HOLD_SLACK_MARGIN CELL_PAD_IN_SITES_DETAIL_PLACEMENT DETAILED_ROUTE_ARGS \
+  FILL_CELLS RCX_RULES DONT_USE_CELLS
+TOP_ECO_FILES = $(ROOT)/flow/scripts/top_eco.tcl
 TOP_FINAL_VARS = PRE_FINAL_REPORT_TCL ADDITIONAL_GDS GDS_ALLOW_EMPTY PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
 # a stamp takes a new date only when the values of its settings or the contents of their files change
@@ -68,6 +73,9 @@ $(TOP_STAMPS)/cts.hash: FORCE
 $(TOP_STAMPS)/route.hash: FORCE
 	$(call top_hash,route,$(TOP_ROUTE_VARS))
 
+$(TOP_STAMPS)/eco.hash: FORCE
+	$(call top_hash,eco,$(TOP_ECO_VARS),$(TOP_ECO_FILES))
+
 $(TOP_STAMPS)/final.hash: FORCE
 	$(call top_hash,final,$(TOP_FINAL_VARS))
 
@@ -93,29 +101,39 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
 	$(TOP_ORFS) clean_route
+	rm -f $(TOP_RESULTS)/5_route_unrepaired.*
 	$(TOP_ORFS) do-route
 	touch $@
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/route.done
+# the post-route repair reads the routed database that it keeps aside, so it can run again alone
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/eco.done
 	$(TOP_ORFS) clean_finish
 	$(TOP_ORFS) do-finish do-gds
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
 top-route: $(TOP_STAMPS)/route.done
+top-eco: $(TOP_STAMPS)/eco.done
 top-final: $(TOP_STAMPS)/final.done
 
-# floorplan and scan targets on the placed top and tile
+# floorplan and scan targets on the placed tile and on the placed top, or on the top's
+# floorplan (FLOORPLAN_TOP_STAGE=floorplan), where the checks that need placement are not run
 TOP_TILE_SETTING = $(MAKE) --no-print-directory -C $(ROOT) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/mscg_tile/config.mk WORK_HOME=build/mscg_tile
+FLOORPLAN_TOP_STAGE ?= place
+FLOORPLAN_TOP_DB = $(TOP_RESULTS)/$(if $(filter floorplan,$(FLOORPLAN_TOP_STAGE)),2_floorplan,3_place).odb
 
 .PHONY: check-floorplan
-check-floorplan: top-place
-	TOP_DB=$(TOP_RESULTS)/3_place.odb \
+check-floorplan: top-$(FLOORPLAN_TOP_STAGE)
+	TOP_DB=$(FLOORPLAN_TOP_DB) TOP_STAGE=$(FLOORPLAN_TOP_STAGE) \
 	TILE_FLOORPLAN_DB=$(TOP_TILE_RESULTS)/2_1_floorplan.odb \
 	TILE_DB=$(TOP_TILE_RESULTS)/3_place.odb \
 	TOP_MAX_ROUTING_LAYER="$$($(TOP_ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p')" \

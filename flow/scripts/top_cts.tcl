@@ -58,6 +58,7 @@ if { ![info exists ::macro_clock_pins] } {
     }
   }
   puts "top_cts: [llength $::macro_clock_pins] macro clock pins taken off the clock nets"
+  source [file join [file dirname [info script]] top_clock_zones.tcl]
 } else {
   # leaves of the register tree, by clock, that no clock gate drives
   set leaves [dict create]
@@ -77,7 +78,7 @@ if { ![info exists ::macro_clock_pins] } {
   # branch points of the tree, by clock: nets driven by the tree's own buffers
   set branches [dict create]
   foreach inst [$block getInsts] {
-    if { ![regexp {^(clkbuf|delaybuf)} [$inst getName]] } {
+    if { ![regexp {^(clkbuf|delaybuf|clktrunk|clktap|clkpad)} [$inst getName]] } {
       continue
     }
     set net [[$inst findITerm Y] getNet]

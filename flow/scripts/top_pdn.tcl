@@ -1,7 +1,5 @@
 source [file join [file dirname [info script]] top_floorplan.tcl]
 
-set geometry [floorplan::geometry]
-
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -11,17 +9,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs stand 2.7 um apart because the rails are too resistive to carry a cell's current further.
+# A pair next to a FIFO macro can fall inside its halo and leave the strip's edge on the rails alone.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+# M8 alternates rails every 5.4 um, so that both rails have the same strap count in the band and
+# the logic row, and each FIFO's M7 straps cross three M8 straps of their own net
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
-
-# the band carries the macros' supply current, so it gets twice the M8 straps
-set band_offset [expr { [dict get $geometry band_bottom] - [dict get $geometry y0] }]
-set band_first [expr { 10.8 + 21.6 * ceil(($band_offset - 10.8) / 21.6) }]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset $band_first \
-  -number_of_straps 2 -starts_with GROUND
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -72,11 +72,21 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan.tcl
 # clock tree
 # The FIFO macros' clock pins leave the clock nets while the tree is built and join the register
 # tree afterwards. Repair waits for the constraints that count from the built tree.
+# core_clk's sinks hang on zone taps in the channels, the builder builds the trees below the taps
+# (the zone script adds their nets to CTS_ARGS), and the trunk to the taps is built and balanced
+# afterwards.
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 30 -distance_between_buffers 60 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0
+# At a margin of 15 ps the tile's flow read 7 ps more hold slack than sign-off did.
+export HOLD_SLACK_MARGIN = 10
 export MIN_CLK_ROUTING_LAYER = M4
+
+# repair after global routing and after detailed routing (flow/scripts/top_eco.tcl)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # routing and final reports
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,200 @@
+Top clock tree: zones, trunk and balance
+========================================
+
+The routed top of 071e27e had a ``core_clk`` insertion delay of 762.5 ps at the slow corner (limit
+595 ps) and 153.9 ps of skew across tiles and top (limit 100 ps). The table gives the late arrival
+at the output of each group of stages, from ``scripts/clock_stages.tcl`` on that database with
+sign-off's slow-corner SPEF and the tile's Liberty view. The tiles' registers follow their clock pin
+by the view's 218 ps.
+
+.. list-table:: Late arrival in ps after each group of stages, routed top of 071e27e
+   :header-rows: 1
+
+   * - Stages
+     - far tile (``u_tile_5``)
+     - near tile (``u_tile_1``)
+     - band register
+     - logic-row register
+     - channel register
+   * - port and the repair buffer on the port net (``wire10945``)
+     - 90.1
+     - 90.1
+     - 90.1
+     - 90.1
+     - 90.1
+   * - root buffer, or seven balancing buffers ahead of the register tree
+     - 167.4
+     - 167.4
+     - 294.3
+     - 294.3
+     - 294.3
+   * - register tree root and H-tree levels
+     - 241.5
+     - 241.5
+     - 559.7
+     - 575.2
+     - 580.4
+   * - balancing buffers
+     - 365.4
+     - 370.2
+     - none
+     - none
+     - none
+   * - repair buffers on leaf nets
+     - none
+     - none
+     - none
+     - 666.1
+     - 662.4
+   * - leaf buffer and wire to the sink
+     - 499.1
+     - 416.9
+     - 732.9
+     - 749.1
+     - 762.5
+   * - tile internal latency
+     - 717.3
+     - 635.1
+     -
+     -
+     -
+
+Two causes stand out. The tree builder put the tiles and the 62 clock gates on one macro tree and
+balanced the register tree against it with seven buffers at its root (204 ps). Its H-tree then
+treated the die as open: leaf buffers in the channels hung on branch points up to 230 um away,
+across the tiles, and the repair buffers that those wires needed came on top of the balance.
+
+Builder settings
+----------------
+
+Each trial ran the clock tree step alone on the placed top of 071e27e (``cts_exp``), with
+parasitics from placement. Flat figures count a tile's registers at its pin plus 218 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Settings
+     - Tile pins (ps)
+     - Top registers (ps)
+     - Flat insertion (ps)
+     - Flat spread (ps)
+     - Hold buffers
+   * - base
+     - flow's settings
+     - 368 to 442
+     - 559 to 738
+     - 738
+     - 179
+     - 7,406
+   * - B
+     - clusters of 20 within 30 um, buffers every 60 um, balanced levels
+     - 332 to 372
+     - 525 to 693
+     - 693
+     - 168
+     - 7,530
+   * - C
+     - B, macro clusters of 2 within 30 um
+     - 340 to 405
+     - 523 to 746
+     - 746
+     - 223
+     - 9,179
+   * - F
+     - B without obstruction awareness
+     - 348 to 408
+     - 540 to 669
+     - 669
+     - 129
+     - 7,706
+   * - G
+     - clusters of 10 within 20 um, buffers every 40 um
+     - 368 to 442
+     - 561 to 747
+     - 747
+     - 186
+     - 7,867
+
+No setting of the builder came near the limits, so the tree was designed from the floorplan.
+
+Zones, trunk and balance
+------------------------
+
+``flow/scripts/top_clock_zones.tcl`` runs before the tree is built. It moves every clock gate to the
+register of its gated net nearest their center, legalizes, and assigns every sink of ``core_clk`` to a zone: a
+vertical channel segment at the height of a row of tiles, a horizontal channel segment between two
+tiles, or one eighth of the logic row and band. Each zone gets a tap buffer in its channel, clock
+gates and plain registers get separate taps, and tile clock pins get their own. The builder builds
+trees only below the taps of more than eight pins and below the clock gates, and ``fab_clk`` whole.
+
+``flow/scripts/top_clock_trunk.tcl`` runs once the trees stand. Backbones run from the port up and
+down the west strip and east along the two horizontal channels and the logic row, with a buffer
+every 80 um. Each tap branches from the backbone node nearest to it, through a buffer at the node so
+that the backbone carries no branch wire, and follows its channel. Tile clock pins hang on the end of
+their branch. The script then measures the latest sink below each branch (a tile's registers at its
+pin plus the view's internal latency) and pads each branch with buffers beside its tap, in three
+rounds, until every zone is within one pad of the latest.
+
+``flow/scripts/top_scan_order.tcl`` then stitches each of the top's chains again in the same flops,
+ordered by the net that clocks them, so that consecutive flops share a leaf. The chain keeps its last
+flop, since a chain never ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Tile pins (ps)
+     - Top registers (ps)
+     - Flat insertion (ps)
+     - Flat spread (ps)
+     - Hold buffers
+   * - Z1
+     - zone taps, builder on the whole tree
+     - 421 to 458
+     - 619 to 773
+     - 773
+     - 154
+     - 5,409
+   * - Z2
+     - own trunk through a hub in the spine's channel, a buffer every 45 um
+     - 518 to 538
+     - 684 to 760
+     - 760
+     - 76
+     - 10,515
+   * - Z3
+     - backbones, a buffer every 80 um
+     - 430 to 453
+     - 595 to 679
+     - 679
+     - 84
+     - 11,417
+   * - Z4
+     - clock gates at their registers, small taps without a tree, hold margin 15 ps
+     - 384 to 396
+     - 555 to 620
+     - 620
+     - 66
+     - 15,564
+   * - Z5
+     - branch buffer at each node, tile pins on the branch
+     - 340 to 358
+     - 513 to 580
+     - 580
+     - 67
+     - 14,517
+   * - Z6
+     - Z5 and chains in tree order
+     - 340 to 358
+     - 513 to 580
+     - 580
+     - 67
+     - 7,775
+
+Z1 shows that taps alone do not help while the builder balances them: it padded every branch to its
+own estimate of the deepest one. The own trunk balances on measured arrivals instead. The hold
+buffers rose with the trunk because the location-ordered chains crossed zones every few flops; in
+Z5, 3,805 of the buffers' loads were scan inputs. With the chains in tree order the count fell to
+7,775 at a margin of 15 ps, against 7,406 for the flow's own tree at no margin.
