@@ -10,7 +10,7 @@ TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/mscg_tile/config.mk \
   WORK_HOME=$(TILE_WORK) \
-  NUM_CORES=8 \
+  NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-early tile-clean

@@ -69,3 +69,18 @@ extraction. Hold, overflow and DRC are given once the run reaches the stage that
      - none
      - 0
      - 7,242.4 (top's own cells)
+   * - :doc:`flat_shift`
+     - 071e27e (layout)
+     - both levels, flat
+     - GDS, flat timing in both modes
+     - -106.9 (func), -115.4 (shift)
+     - -557.2 (func), -49,476.2 (shift)
+     - -19.0 (both modes)
+     - not run
+     - not run
+     - not run
+
+The surviving mutants of the FMA units, and the test that now catches the top's anticipator
+mutant, are recorded in :doc:`mutant_survivors`, which has no layout figures.
+
+The time of CI, and the checks that it leaves to the placed top, are recorded in :doc:`ci_time`.

@@ -42,6 +42,22 @@ proc level { block layer_name } {
   return [$layer getRoutingLevel]
 }
 
+# share of the standard cells that are placed
+proc placed_share { block } {
+  set cells 0
+  set placed 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] == "BLOCK" } {
+      continue
+    }
+    incr cells
+    if { [$inst isPlaced] } {
+      incr placed
+    }
+  }
+  return [expr { $cells ? double($placed) / $cells : 0.0 }]
+}
+
 proc is_filler { master } {
   return [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
 }
@@ -132,7 +148,7 @@ proc chain_next { net depth } {
 }
 
 # every scan flop lies on exactly one chain from scan_in[k] to scan_out[k], clocked from one port
-proc check_chains { block label } {
+proc check_chains { block label stitched } {
   set scan_flops {}
   set plain_flops {}
   foreach inst [$block getInsts] {
@@ -155,6 +171,10 @@ proc check_chains { block label } {
       fail "$label: [$flop getName] has its scan enable off scan_en"
       break
     }
+  }
+  if { !$stitched } {
+    puts "$label: [llength $scan_flops] scan flops, chains not run before placement"
+    return
   }
   set visited [dict create]
   set chains 0
@@ -246,7 +266,7 @@ proc check_tile { } {
       }
     }
   }
-  check_chains $block tile
+  check_chains $block tile 1
 }
 
 proc check_top { } {
@@ -255,8 +275,17 @@ proc check_top { } {
   if { ![file readable $file] } {
     error "cannot read $file"
   }
+  set stage [setting TOP_STAGE]
+  if { $stage ni {floorplan place} } {
+    error "TOP_STAGE is floorplan or place, not $stage"
+  }
   read_db $file
   set block [ord::get_db_block]
+  set placed [placed_share $block]
+  if { $stage == "place" && $placed < 1.0 } {
+    error [format "$file is given as placed, but %.1f%% of its cells are placed" [expr { 100 * $placed }]]
+  }
+  puts "top: $file"
   set die [$block getDieArea]
   set die_w [microns $block [$die dx]]
   set die_h [microns $block [$die dy]]
@@ -456,13 +485,18 @@ proc check_top { } {
   puts "top: $sampled ports sampled"
 
   # supply on M8 and M9, every supply pin joined to the grid
+  # Before placement the grid is checked without the cells that are not placed yet.
+  set grid_options [expr { $stage == "floorplan" ? "-floorplanning" : "" }]
+  if { $stage == "floorplan" } {
+    puts "top: supply pins of the standard cells not run before placement"
+  }
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     if { $net == "NULL" } {
       fail "top: no supply net $net_name"
       continue
     }
-    if { [catch { check_power_grid -net $net_name } message] } {
+    if { [catch { check_power_grid -net $net_name {*}$grid_options } message] } {
       fail "top: $net_name is not one connected grid ($message)"
     }
     set layers {}
@@ -479,7 +513,7 @@ proc check_top { } {
       }
     }
   }
-  check_chains $block top
+  check_chains $block top [expr { $stage == "place" }]
 }
 
 if { [catch { check_tile; check_top } message] } {

@@ -41,6 +41,13 @@ proc check { } {
   set block [$chip getBlock]
   set level [$block getName]
   set micron [$block getDbUnitsPerMicron]
+  set stage place
+  if { [info exists ::env(LAYOUT_STAGE)] && $::env(LAYOUT_STAGE) != "" } {
+    set stage $::env(LAYOUT_STAGE)
+  }
+  if { $stage ni {floorplan place} } {
+    error "LAYOUT_STAGE is floorplan or place, not $stage"
+  }
   puts "$level: $file"
 
   # The share counts logic cells only. Well taps, tie cells, fillers and decaps have no path to
@@ -48,11 +55,15 @@ proc check { } {
   set logic 0
   set slvt 0
   set placed_area 0.0
+  set unplaced 0
   set tiles {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     set type [$master getType]
+    if { ![$inst isPlaced] } {
+      incr unplaced
+    }
     set filler [expr { $type == "CORE_SPACER" || [string match DECAP* $name] || [string match FILL* $name] }]
     if { !$filler } {
       set placed_area [expr { $placed_area + double([$master getWidth]) * [$master getHeight] }]
@@ -71,15 +82,23 @@ proc check { } {
   if { $logic == 0 } {
     error "$file holds no logic cells"
   }
-  set share [expr { 100.0 * $slvt / $logic }]
-  puts [format "%s: SLVT %d of %d logic cells, %.2f%% (limit 32%%)" $level $slvt $logic $share]
-  if { $share > 32.0 } {
-    fail [format "%s: SLVT share %.2f%% is above 32%%" $level $share]
+  if { $stage == "place" && $unplaced } {
+    error "$file is given as placed, but $unplaced of its cells are not placed"
   }
 
-  set core [$block getCoreArea]
-  set utilization [expr { 100.0 * $placed_area / ([$core dx] * double([$core dy])) }]
-  puts [format "%s: core utilization %.2f%% (cells, taps and macros over the core)" $level $utilization]
+  # Placement buffers and resizes cells, so the share and utilization are taken from a placed level.
+  if { $stage == "place" } {
+    set share [expr { 100.0 * $slvt / $logic }]
+    puts [format "%s: SLVT %d of %d logic cells, %.2f%% (limit 32%%)" $level $slvt $logic $share]
+    if { $share > 32.0 } {
+      fail [format "%s: SLVT share %.2f%% is above 32%%" $level $share]
+    }
+    set core [$block getCoreArea]
+    set utilization [expr { 100.0 * $placed_area / ([$core dx] * double([$core dy])) }]
+    puts [format "%s: core utilization %.2f%% (cells, taps and macros over the core)" $level $utilization]
+  } else {
+    puts "$level: SLVT share and core utilization not run before placement"
+  }
 
   if { $level != "yapok_mscg" } {
     return

@@ -103,5 +103,51 @@ set ::clock_tree_built 1
 set sdc [readable flow/constraints/${design}_$mode.sdc]
 strictly "constraints $sdc" { source $sdc }
 set_propagated_clock [all_clocks]
-strictly "constraint setup" { check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks }
+strictly "constraint setup" { check_setup -verbose -no_clock -loops -generated_clocks }
+
+# This OpenSTA lists an endpoint as unconstrained when no clocked path reaches it, even where a
+# set_max_delay times every path to it. In shift mode the reset bypass leaves flops whose data
+# comes from the reset ports alone, which the SDC bounds by set_max_delay and cuts for hold
+# because the resets are asserted asynchronously and released through synchronizers. Such an
+# endpoint passes when every path to it is a path delay from an input port, and any other fails.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set listed [sta::redirect_string_end]
+set unconstrained 0
+foreach line [split $listed "\n"] {
+  if { ![regexp {^\s+(\S+)$} $line -> name] } {
+    if { [regexp {^Warning} $line] } {
+      puts $line
+    }
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    puts "unconstrained endpoint $name"
+    incr unconstrained
+    continue
+  }
+  set ends [find_timing_paths -to $pin -path_delay max -unconstrained -group_path_count 100 -endpoint_path_count 100]
+  set starts {}
+  set bounded [expr { [llength $ends] > 0 }]
+  foreach end $ends {
+    set path_pins [lmap path_pin [[$end path] pins] { get_full_name $path_pin }]
+    set start [lindex $path_pins [expr { [lindex $path_pins 0] == $name ? "end" : 0 }]]
+    if { ![$end is_path_delay] || [$end is_unconstrained] || [get_ports -quiet $start] == "" } {
+      set bounded 0
+      break
+    }
+    lappend starts $start
+  }
+  if { !$bounded } {
+    puts "unconstrained endpoint $name"
+    incr unconstrained
+    continue
+  }
+  set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+  puts [format "max delay only: %s from %s, slack %.1f ps" $name [join [lsort -unique $starts] ", "] $slack]
+}
+if { $unconstrained } {
+  error "constraint setup: $unconstrained unconstrained endpoints"
+}
 puts "$design $corner $mode: [llength $tiles] tile instances, [llength [all_registers]] registers"

@@ -26,11 +26,11 @@ FLAT_LEVEL=$(FLAT_LEVEL) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(if $(filter slow,$(1)),$(FLAT_TOP_SPEF_SLOW),$(FLAT_TOP_SPEF_FAST)) \
   FLAT_INSERTION_LIMITS="$(FLAT_INSERTION_LIMITS)" FLAT_SKEW_LIMITS="$(FLAT_SKEW_LIMITS)" \
   timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -exit -threads $(FLAT_THREADS) $(3) > $(4) 2>&1 \
-  || { echo "sta stopped with status $$?" >> $(4); status=1; }
+  || { echo "sta exited with status $$?" >> $(4); status=1; }
 endef
 
 # Both levels' final netlists and parasitics, linked flat, in one session for each corner and
-# mode. Every session runs, and the check fails if any of them fails or finds negative slack.
+# mode. Every session runs, and the check fails if any of them stops or finds negative slack.
 check-flat:
 	@command -v sta > /dev/null || { echo "sta not found" >&2; exit 1; }
 	mkdir -p $(FLAT_DIR)
@@ -46,7 +46,11 @@ check-flat:
 	done; \
 	echo "== summary"; \
 	for session in slow_func slow_shift fast_func fast_shift; do \
-	  grep -h '^flat ' $(FLAT_DIR)/$$session.log || { echo "flat $$session: no result, FAIL"; status=1; }; \
+	  log=$(FLAT_DIR)/$$session.log; \
+	  grep -h '^flat ' $$log || { \
+	    echo "flat $$session: stopped with no result, FAIL"; \
+	    echo "  $$(grep -m 1 '^Error' $$log || tail -n 1 $$log)"; \
+	    status=1; }; \
 	done; \
 	exit $$status
 

@@ -10,6 +10,10 @@ set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == S
 # test mode takes the resets straight from their ports
 set_case_analysis 1 [get_ports scan_mode]
 
+# Through the bypass a reset is data that the tester holds for a whole shift cycle, so in this
+# mode it is bounded by the shift period rather than by the crossing bound of the functional clocks.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+
 source /opt/signoff/sdc.tcl
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 8 [all_outputs]

@@ -36,7 +36,7 @@ bench of 071e27e) and the top's in `runs/top_route.rst` (layout of 071e27e).
 | hold, tile | no negative slack | +8.3 ps | tile sign-off | met |
 | setup, top | no negative slack | -105.5 ps on 13 endpoints (`status_ready` to a clock gate) | top sign-off | open |
 | hold, top | no negative slack | -18.6 ps on 244 endpoints, mostly scan inputs | top sign-off | open |
-| flat timing across both levels | no negative slack | slow func -106.9 ps setup, fast func -19.0 ps hold; shift not timed | `make check-flat` on both runs | open |
+| flat timing across both levels | no negative slack | setup -106.9 ps slow func, -115.4 ps slow shift (reset bound); hold -19.0 ps fast, both modes | `make check-flat` on both runs (`runs/flat_shift.rst`) | open |
 | `core_clk` insertion delay | 595 ps (520 planned) | 762.5 ps (flat, slow corner) | `make check-clocks` | open |
 | `core_clk` skew, tiles and top | 100 ps | 153.9 ps | `make check-clocks` | open |
 | `fab_clk` insertion delay | 350 ps (300 planned) | 331.0 ps | `make check-clocks` | met |
@@ -78,12 +78,17 @@ Icarus Verilog, Yosys, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platfor
 
     bash .ci/run
 
-It runs `make ci`, which checks the reference model and the FMA against the committed vectors, runs
-`signoff run --only lock,design,bench,coverage` on the tile and `--only lock,design,bench,coverage,
-mutants` on the top, runs the four-state reset simulation, takes the tile through placement and
-writes its views, runs `signoff run --early` on the placed tile and on the top's floorplan, places
-the top and holds both placed levels to the floorplan, scan and layout targets. Its last line is
-`N passed, N failed`. On a clean clone of 51207cd it passed all 13 steps in 38 minutes on 15 cores.
+It runs `make ci`, which runs three lanes side by side on `CI_THREADS` threads (14 unless given).
+The first runs `signoff run --only lock,design,bench,coverage,mutants` on the top. The second checks
+the reference model and the FMA against the committed vectors, runs `signoff run --only
+lock,design,bench,coverage` on the tile and runs the four-state reset simulation. The third takes
+the tile through placement and writes its views, takes the top to its floorplan, runs `signoff run
+--early` on the placed tile and on the top's floorplan, and holds the placed tile and the top's
+floorplan to the floorplan, scan and layout targets. On the floorplan the top's scan chains, the
+supply pins of its standard cells, its SLVT share and its utilization are reported as not run. Its
+last line is `N passed, N failed`. On a clean clone with `CI_THREADS=8` it passed all 13 steps in
+13 minutes, against 38 minutes for 51207cd with every step in sequence and the top placed
+(`runs/ci_time.rst`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (about two hours on eight
 threads), runs `signoff run` on each level and then the project's own checks on the final netlists:
@@ -103,9 +108,10 @@ with the targets in `flow/tile.mk` and `flow/top.mk`.
   stage on the routed top (repair_design and hold repair, incremental routing) is the next step.
 - The top's drop is computed from all M9 pin shapes; the feed points of the bump map are not set,
   and the band's grid needs more metal at both ends.
-- The flat timing script stops in shift mode: `check_setup` finds three endpoints behind the
-  test-mode reset bypass unconstrained in the flat netlist, while sign-off's constrained check
-  passes on the top alone.
+- In shift mode the test-mode bypass takes `core_rst_n` straight into the tiles' synchronous
+  resets, and the flat timing finds the 909 ps reset bound missed at the slow corner by up to
+  115.4 ps, at 1,115 endpoints in five tiles. The top alone ends the bound at the tile's pin and
+  does not see the miss.
 - Four mutants of the tile's draw survive that act only where the FMA's leading one would land at
   bit 75, on a NaN divisor's seed, or on a rank-1 flag whose unit sees no non-zero addend; they are
   taken as equivalent by reasoning and simulation, not by proof. The top's draw has a survivor in
