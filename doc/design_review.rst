@@ -162,3 +162,14 @@ is now in the specification, and the test or run that covers it. Bench runs are 
        out of inferred clock gating. No input port may reach a clock gate's enable.
      - ``make check-gate-enables`` on both levels' synthesized netlists, and the top's sign-off
        timing on its next layout.
+   * - L2
+     - The tree builder's H-tree left the top's ``core_clk`` insertion delay at 762.5 ps and its skew
+       across tiles and top at 153.9 ps (limits 595 and 100 ps, layout of 071e27e). It balanced the
+       register tree against the tiles and clock gates with 204 ps of buffers at its root, and joined
+       registers in the channels across the tiles with leaf wires of up to 230 um.
+     - high
+     - The sinks hang on tap buffers in their channels, the builder builds only the trees below the
+       taps, and an own trunk along the west strip, the two horizontal channels and the logic row feeds
+       each tap, padded on measured arrivals. The chains are stitched again in tree order.
+     - ``make check-clocks`` and sign-off's clocks check on the next layout, and the trials in the run
+       record of the top's clock tree.

@@ -462,13 +462,29 @@ at the slow corner, with the port's driver (``BUFx4_ASAP7_75t_L``) and the 5% la
      - 300 ps
      - 350 ps
 
-The top's tree builder is given the tile's measured internal latency as the insertion delay of the
-tile's clock pin. The top's registers and the macro clock pins are then balanced to the tiles' internal
-registers, and a flat timing run across both levels checks the result. Clock wires are estimated on
-M5 instead of with the platform's default resistance. The macro clock pins are joined to the register
-tree after the tree is built, so that the tree builder does not make a separate macro tree. The macro
-hold requirement of 50 ps at every corner is met by clocking each macro ahead of its drivers within the
-skew limit, or by delay cells.
+The top's registers lie in thin channels between the tiles, in the logic row and in the band, and
+the tree builder's H-tree joined them across the tiles with long leaf wires. The top's ``core_clk``
+tree is therefore built in three parts, and a flat timing run across both levels checks the result.
+
+* Every sink of ``core_clk`` hangs on the tap buffer of its zone: a vertical channel segment at the
+  height of a row of tiles, a horizontal channel segment between two tiles, or one eighth of the
+  logic row and band. Clock gates stand at the register of their gated net nearest the center, and
+  get taps apart from the plain registers of their zone. The tile clock pins of each channel and row
+  form a zone of their own.
+* The tree builder builds the trees below the taps of more than eight pins and below the clock
+  gates. Smaller taps drive their pins directly.
+* A trunk runs from the port up and down the west strip and east along the two horizontal channels
+  and the logic row, with a buffer every 80 um. Each zone branches off the nearest trunk node through
+  a buffer of its own and follows its channel. The latest sink of each branch is then measured (a
+  tile's registers at its pin plus the internal latency of the tile's Liberty view), and each branch
+  is padded with buffers beside its tap until it arrives with the latest branch.
+
+Clock wires are estimated on M5 instead of with the platform's default resistance. Once the tree
+stands, the top's scan chains are stitched again in the same flops, in the order of the nets that
+clock them, so that consecutive flops share a leaf. The macro clock pins are joined to the tree after
+it is built, so that the tree builder does not make a separate macro tree. The macro hold requirement
+of 50 ps at every corner is met by clocking each macro ahead of its drivers within the skew limit, or
+by delay cells.
 
 In the flow each macro clock pin gets a clock buffer of its own, placed beside the nearest branch of
 the same clock whose fast-corner arrival is at least 75 ps earlier than that of the register leaf
@@ -482,13 +498,18 @@ Power and threshold voltage
 The tile grid has M1 and M2 rails with M5 and M6 straps, and its supply pins are the M6 straps. The top
 grid has M1 and M2 rails with M5 and M6 straps in the band, the logic row, the channels and the west
 strip, M5 and M6 straps over each macro to reach its M4 supply pins, M7 straps over the tiles joined to
-their M6 pins, and M8 and M9 from the bumps, denser over the band.
+their M6 pins, and M8 and M9 from the bumps. The M5 pairs of the top stand 2.7 um apart, because a
+pair that falls inside a macro's halo leaves the edge of a strip on its M1 and M2 rails alone. The M8
+straps alternate between the rails every 5.4 um, so that both rails have four straps across the band.
 
 The static drop allowed on each rail is 3%, and since the drops of the two levels add, it is split as
 0.5% for the tile and 2.5% for the top. Each macro is taken at 2.5 mW. A pair draws 5.0 mW from its
 macros over a footprint of 30.7 x 33.6 um (1,032 um2), or 4.8 W/mm2, and the band's grid is planned for
 5.4 W/mm2 per pair, which leaves about 0.6 mW for the strip's port registers and hold buffers. The top's
-drop is computed from feed points along the straps under each bump of the chip's bump map.
+drop is computed from feed points along the straps under each bump of the chip's bump map. Until the
+bump map is given, sign-off feeds the grid from all of its M9 pin shapes. Sign-off adds the 2.5 mW to
+the power that the macro's typical model gives for the workload (5.8 mW), so its drop figures count
+8.3 mW per macro and are estimates.
 
 Cells are LVT, with SLVT on critical paths, up to 32% of the cells at each level. Flip-flops and clock
 buffers stay LVT, and only the LVT and SLVT libraries are loaded.

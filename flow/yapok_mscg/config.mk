@@ -84,7 +84,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export MIN_CLK_ROUTING_LAYER = M4
 
-# repair after global routing and after detailed routing (flow/scripts/top_eco.tcl)
+# repair after global routing, with margins for the extraction that follows routing
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
