@@ -14,6 +14,7 @@ include $(ROOT)/flow/top.mk
 -include $(ROOT)/tests/own.mk
 -include $(ROOT)/tests/scan.mk
 -include $(ROOT)/tests/flat.mk
+-include $(ROOT)/tests/formal.mk
 include $(ROOT)/flow/handoff.mk
 
 all: tile-abstract top-place

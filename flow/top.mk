@@ -40,7 +40,7 @@ TOP_ROUTE_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS RO
   SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL \
   DETAILED_ROUTE_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DONT_USE_CELLS
 TOP_ECO_VARS = RCX_RULES DONT_USE_CELLS
-TOP_ECO_FILES = $(ROOT)/flow/scripts/top_eco.tcl
+TOP_ECO_FILES = $(ROOT)/flow/scripts/top_eco_extract.tcl $(ROOT)/flow/scripts/top_eco.tcl
 TOP_FINAL_VARS = PRE_FINAL_REPORT_TCL ADDITIONAL_GDS GDS_ALLOW_EMPTY PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
 # a stamp takes a new date only when the values of its settings or the contents of their files change
@@ -106,6 +106,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
 
 # the post-route repair reads the routed database that it keeps aside, so it can run again alone
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 

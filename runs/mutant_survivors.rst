@@ -52,9 +52,7 @@ survivors act only where it lands at 75:
 About 1.2 million operand triples were simulated: random bit patterns, the committed vector file,
 products with a zero addend, cancellations of 8 to 20 places, addends 11 to 15 places above the
 product, and sums that are exact powers of two. The leading one never landed at bit 75, and none of
-the three mutants changed a result. An equivalence proof of each mutated ``mscg_fma`` against the
-original was set up as an AIGER miter, but the conversion left the registers as free inputs, and no
-proof was completed. The three stay survivors, because no test can reach them and no proof settles them.
+the three mutants changed a result. The equivalence proofs below show that no operands reach them.
 
 Survivors that cannot reach an output in the tile
 -------------------------------------------------
@@ -70,7 +68,99 @@ zero for a zero addend significand. The enable is low only during a stall outsid
 the unit takes ``t = beta_s * p`` with a zero addend, and the recursion's own operations leave the
 pipeline before the recursion ends.
 
-No formal proof was run for these two, so they stay survivors with these reasons.
+The proofs below settle mutant 12 and leave one case of mutant 100 open.
+
+Equivalence proofs
+------------------
+
+``make prove-mutants`` runs one Yosys script or SymbiYosys task per survivor in
+``build/h_formal/mutant_N``. The mutation is not committed. ``tests/formal/mutant_patch.py`` reads
+the survivor's row of the run's ``mutants.csv``, checks its change text and source line, and writes
+a mutated copy of ``rtl/`` with the patch ``mutant_N.patch`` beside it. The unmutated ``rtl/`` is the
+gold side. Every script first shows with ``sat -falsify`` that the mutated module alone
+(``mscg_fma_round``, ``mscg_lza_predictor`` or ``mscg_recip_seed``) differs from the original, so a
+patch that changes nothing cannot pass. The target also runs mutant 0 of the same draw, which the
+benches catch, and stops unless its proof fails.
+
+All 33 rank registers of ``mscg_fma`` load on ``enable`` and have no reset, and the scripts assert
+this before they use it. A rank therefore only ever holds a value that the logic ahead of it formed
+from the rank before, so the unit's result is either the four-stage function of one operand triple
+or a value reached from the start of zeros within three enabled edges. Mutants 2, 18 and 25 are
+proven on both with free operands and enable, so they hold for every unit. The filled pipeline is
+proven with the ranks mapped to wires (``tests/formal/transparent.v``), and the start with
+``sat -seq 4 -set-init-zero`` on the sequential miter.
+
+Mutant 12 is split in two. The first proof shows that the two seeds differ only for a NaN divisor,
+and that the filled unit returns ``7FC00000`` whenever its first operand is a NaN, for any second
+and third operand. The rest was read from ``mscg_recursion`` and is not machine-checked. The seed
+drives only ``stage``, which is loaded at ``LOAD_SEED`` together with ``minus_den`` from the same
+``result_t`` and is overwritten at ``ISSUE_E1``. In between it is selected only for the issues of
+``e0`` (first operand ``minus_den``) and ``y1`` (first operand ``result_t``, which is ``e0``). A
+NaN divisor makes both first operands NaN, and the unit's enable is forced on during a recursion.
+
+Mutant 100 is proven by 1-induction on a miter of two units (``tests/formal/miter_100.sv``) under
+the assumption that the operation taken in the last enabled cycle before the enable falls has a
+zero addend exponent. The miter also asserts the invariants that make the induction close: all
+ranks equal except ``r1_shift_out``, which differs only while held over a zero
+``r1_addend_significand``. Without the assumption the induction fails. The tile meets the
+assumption in every case but one. ``unit_enable`` is low only outside a recursion, where
+``t_operand_c`` is zero or ``FP_MINUS_ZERO``. A recursion's last issue to the unit has
+``FP_MINUS_ZERO`` as addend and is followed by cycles with a zero addend, and the early end at
+``CHECK_C1`` comes in the cycle of the issue with ``FP_MINUS_ZERO``. A ``start`` while ``frozen``
+takes ``c2 = fma(sigma, alpha_k, 1)`` with ``FP_ONE`` as addend and runs no recursion, so a stall
+can drop the enable in the next cycle. Under the mutant that operation can then take the
+``shift_out`` flag of the held cycle's operands, which changes its ``result_t`` when the original
+shifts the addend out. No proof was made that this result never reaches an output, so mutant 100
+stays a survivor for this case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Proof
+     - Assumptions
+     - Outcome
+   * - 2, 18, 25
+     - ``mscg_fma`` miter, filled pipeline and four cycles from zeros
+     - none on the operands
+     - equivalent
+   * - 12
+     - seed miter and NaN first operand of ``mscg_fma``
+     - routing of ``stage`` in ``mscg_recursion``, read and not proven
+     - equivalent
+   * - 100
+     - ``mscg_fma`` miter, 1-induction with yices
+     - zero addend before the enable falls
+     - equivalent except after a frozen ``start``
+   * - 0 (caught)
+     - as 2
+     - none
+     - not equivalent, as required
+
+The run of ``make prove-mutants`` on the draw of layout 071e27e took 68 s and printed these lines
+(the first ``FAIL`` of each survivor is its module-alone check):
+
+.. code-block:: text
+
+   mutant_0/mutant_0.log:SAT proof finished - no model found: SUCCESS!
+   mutant_0/mutant_0.log:SAT proof finished - model found: FAIL!
+   mutant_12/mutant_12.log:SAT proof finished - model found: FAIL!
+   mutant_12/mutant_12.log:SAT proof finished - no model found: SUCCESS!
+   mutant_18/mutant_18.log:SAT proof finished - model found: FAIL!
+   mutant_18/mutant_18.log:SAT proof finished - no model found: SUCCESS!
+   mutant_18/mutant_18.log:SAT proof finished - no model found: SUCCESS!
+   mutant_2/mutant_2.log:SAT proof finished - model found: FAIL!
+   mutant_2/mutant_2.log:SAT proof finished - no model found: SUCCESS!
+   mutant_2/mutant_2.log:SAT proof finished - no model found: SUCCESS!
+   mutant_25/mutant_25.log:SAT proof finished - model found: FAIL!
+   mutant_25/mutant_25.log:SAT proof finished - no model found: SUCCESS!
+   mutant_25/mutant_25.log:SAT proof finished - no model found: SUCCESS!
+   SBY  9:24:38 [mutant_100] engine_0.induction: ##   0:00:25  Temporal induction successful.
+   SBY  9:24:38 [mutant_100] summary: successful proof by k-induction.
+   SBY  9:24:38 [mutant_100] DONE (PASS, rc=0)
+
+The sign-off command was not rerun, so its counts below are unchanged. Its own proof step still
+reports these mutants as survivors, because it works on the whole tile.
 
 Results
 -------

@@ -198,3 +198,56 @@ own estimate of the deepest one. The own trunk balances on measured arrivals ins
 buffers rose with the trunk because the location-ordered chains crossed zones every few flops; in
 Z5, 3,805 of the buffers' loads were scan inputs. With the chains in tree order the count fell to
 7,775 at a margin of 15 ps, against 7,406 for the flow's own tree at no margin.
+
+Routed result
+-------------
+
+The top of commit ca1e1dc (RTL of 021ef2d, grid of ca1e1dc) was built with the zones, the trunk and
+the chains in tree order, and routed to GDS. ``make check-clocks`` on sign-off's slow-corner
+extraction::
+
+    core_clk: 34480 registers, latency 436.9 ps at u_pair_channel_7/out_data[20]$_DFF_P_/CLK to 673.6 ps at g_shift_11.u_fifo_in_11/pair_data[37]$_DFF_P_/CLK
+      tile registers: 29136 clock pins, 527.0 to 601.3 ps
+      top registers: 5344 clock pins, 436.9 to 673.6 ps
+    core_clk insertion delay 673.6 ps, limit 595 ps, FAIL
+    core_clk skew 236.7 ps, limit 100 ps, FAIL
+    fab_clk insertion delay 324.2 ps, limit 350 ps, pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 071e27e, builder alone
+     - ca1e1dc, zones and trunk
+     - Limit
+   * - ``core_clk`` insertion (flat, slow)
+     - 762.5 ps
+     - 673.6 ps
+     - 595 ps
+   * - skew across tiles and top (flat, slow)
+     - 153.9 ps
+     - 236.7 ps
+     - 100 ps
+   * - tiles' registers
+     - 635 to 717 ps
+     - 527.0 to 601.3 ps
+     -
+   * - hold buffers (clock tree, global route)
+     - 7,406 and 2,688
+     - 7,780 and 2,969
+     -
+
+The insertion delay fell by 89 ps and the tiles are balanced among themselves within 74 ps, but the
+skew grew, because the balance was struck on placement estimates that routing did not keep. On the
+logic-row backbone one 80 um stage with five branches took 111 ps routed (236.7 to 347.8 ps at
+``clkspine_logic_3``) against about 55 ps estimated, so the branches behind it, padded for the
+estimate, arrived late (``clktap_row5`` at 572.3 ps), while a branch off the upper backbone with one
+pad reached ``u_pair_channel_7`` at 436.9 ps. Clock gates that the legalizer moved away from their
+registers in the crowded band left leaf nets with a slew of 304.8 ps at the typical corner
+(``u_fifo_in_7/pair_data[46]``). Two backbone buffers past the last branch and eight buffers of the
+old chains were left without a load; the scripts now remove them (seen on the placed top of
+071e27e: 2 and 23 removed).
+
+The next layout needs the trunk's balance taken on global-route parasitics, after the clock nets are
+routed, with buffers every 40 to 50 um and the trunk on M6 and M7, and the clock gates of the band
+placed before the band fills.

@@ -34,9 +34,26 @@ The hold figures of the flow's session (-80 ps) are far from sign-off's (-18.6 p
 on 244 endpoints) because the session loads both corners, which is the reason the flow repaired
 2,823 endpoints that sign-off would not see.
 
-The stage that ``make`` now runs after routing (``flow/scripts/top_eco.tcl``) keeps every footprint:
-it extracts the routed parasitics, reports slack and electrical violations, and swaps threshold
-voltages for setup, which needs no new routing. On the routed top of 071e27e it found no setup
-violation in the flow's view (+47.2 ps against sign-off's -105.5 ps) and changed nothing. Hold,
-slew and capacitance are repaired before detailed routing, with a hold margin of 10 ps and a slew
-margin of 20% at global routing. A post-route repair that adds cells remains open.
+Two more trials ran on the routed top of ca1e1dc (layout built from the working tree of 0638c99).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Stage
+     - Result
+   * - 4
+     - extraction in the stage's own session, threshold-voltage swap for setup, database written
+     - no setup violation in the flow's two-corner view, nothing changed; but the written database
+       had lost the router's patches, and sign-off found 21,978 ``Min_Area`` markers on M2 and
+       thousands more on M2 to M6, and 7 wires of the database missing from the GDS
+   * - 5
+     - extraction in a session of its own (``top_eco_extract.tcl``, SPEF), read back for repair
+     - the flow's view now equalled sign-off's (setup -37.6 ps on 24 endpoints at
+       ``u_ingress/ingress_ready``, and slew violations to 323.5 ps), and ``repair_timing -sequence
+       vt_swap`` stopped with ``Signal 11 received`` in its first iteration
+
+The stage that ``make`` now runs after routing (``flow/scripts/top_eco_extract.tcl`` and
+``top_eco.tcl``) extracts the routed parasitics in a session of its own, reports slack and
+electrical violations on them, and passes the routed database on unchanged. A post-route repair
+remains open.

@@ -91,6 +91,12 @@ foreach line [split $annotation "\n"] {
   if { $driver != "" && [get_nets -quiet -of_objects $driver] in {"" NULL} } {
     continue
   }
+
+  # a driver with no load times nothing, but it is a cell without a function, so it is listed
+  if { $driver != "" && [llength [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]] == 0 } {
+    puts "driver without load $name"
+    continue
+  }
   puts "unannotated driver $name"
   incr unannotated
 }

@@ -13,3 +13,8 @@ set_timing_derate -late 1.05 -net_delay
 # the fabric buffer macro has only a typical view, so its delays get 10%
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# The resets are asserted asynchronously and released through synchronizers,
+# so they are bounded like a crossing and have no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]

@@ -2,11 +2,6 @@ set core_period 1000
 set fab_period 909
 source flow/constraints/yapok_mscg_clocks.sdc
 
-# The resets are asserted asynchronously and released through synchronizers,
-# so they are bounded like a crossing and have no hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
-
 # scan controls are held low in functional mode
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 

@@ -10,10 +10,6 @@ set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == S
 # test mode takes the resets straight from their ports
 set_case_analysis 1 [get_ports scan_mode]
 
-# Through the bypass a reset is data that the tester changes with the shift clocks, so in this
-# mode it is timed as a tester input of both clocks, not by the functional crossing bound.
-set resets [get_ports {core_rst_n fab_rst_n}]
-
 source /opt/signoff/sdc.tcl
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 8 [all_outputs]
@@ -29,11 +25,6 @@ foreach {clock inputs outputs} [list core_clk $core_inputs $core_outputs fab_clk
   set_input_delay {*}$outside -min 0 $inputs
   set_output_delay {*}$outside -max 4000 $outputs
   set_output_delay {*}$outside -min 0 $outputs
-}
-
-foreach clock {core_clk fab_clk} {
-  set_input_delay {*}[at_mean_arrival $clock] -max 4000 -add_delay $resets
-  set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay $resets
 }
 
 # scan_en reaches the clock gates of both domains

@@ -167,6 +167,22 @@ foreach tap $::clock_taps {
   dict set ::zone_loads $zone $loads
 }
 
+# backbone nodes past the last branch drive nothing
+set pruned 0
+foreach name [dict keys $backbones] {
+  foreach node [lreverse [dict get $backbones $name]] {
+    set net [lindex $node 2]
+    if { [llength [$net getITerms]] > 1 } {
+      break
+    }
+    set inst [[$net getFirstOutput] getInst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr pruned
+  }
+}
+puts "top_clock_trunk: $pruned backbone buffers past the last branch removed"
+
 # latest arrival below a net of the tree, a tile's internal latency included
 proc tree_latest { net } {
   set latest -inf

@@ -101,14 +101,24 @@ for { set chain $tile_chains } { $chain < $chains } { incr chain } {
   puts "top_scan_order: chain $chain, [llength $ordered] flops under [expr { $breaks + 1 }] leaves in turn"
 }
 # buffers of the old chain that now drive nothing
+# A buffer of the old chains that now drives nothing goes, and then so may the one before it.
 set removed 0
-foreach name [lsort -unique $::scan_buffers] {
-  set inst [$block findInst $name]
-  set net [[$inst findITerm Y] getNet]
-  if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
+set remaining [lsort -unique $::scan_buffers]
+set changed 1
+while { $changed } {
+  set changed 0
+  foreach name $remaining {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set changed 1
+    }
   }
 }
 puts "top_scan_order: $moved flops stitched again, $removed buffers of the old chains removed"

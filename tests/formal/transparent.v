@@ -1,0 +1,13 @@
+(* techmap_celltype = "$dffe" *)
+module transparent_dffe #(
+  parameter WIDTH = 1,
+  parameter CLK_POLARITY = 1,
+  parameter EN_POLARITY = 1
+) (
+  input CLK,
+  input EN,
+  input [WIDTH-1:0] D,
+  output [WIDTH-1:0] Q
+);
+  assign Q = D;
+endmodule
