@@ -35,7 +35,7 @@ ci:
 .PHONY: signoff signoff-tile signoff-top
 signoff:
 	$(MAKE) -k signoff-tile signoff-top check-scan-tile check-scan-top check-reset \
-	  check-layout-tile check-layout-top check-drop check-clocks check-flat
+	  check-layout-tile check-layout-top check-drop check-clocks check-flat check-gate-enables handoff
 
 signoff-tile: tile-views
 	signoff run signoff/mscg_tile.toml -j 8

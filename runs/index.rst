@@ -69,6 +69,16 @@ extraction. Hold, overflow and DRC are given once the run reaches the stage that
      - none
      - 0
      - 7,242.4 (top's own cells)
+   * - :doc:`top_route_2`
+     - ca1e1dc
+     - ``yapok_mscg``
+     - GDS and sign-off
+     - -37.6
+     - -470.9
+     - -13.1
+     - none
+     - 0
+     - 7,637.7
    * - :doc:`flat_shift`
      - 071e27e (layout)
      - both levels, flat
@@ -84,3 +94,7 @@ The surviving mutants of the FMA units, and the test that now catches the top's 
 mutant, are recorded in :doc:`mutant_survivors`, which has no layout figures.
 
 The time of CI, and the checks that it leaves to the placed top, are recorded in :doc:`ci_time`.
+
+The design of the top's clock tree, with its trials at the clock tree stage and its routed result,
+is recorded in :doc:`top_clock_tree`, and the failed trials of a post-route repair in
+:doc:`top_eco_trial`.

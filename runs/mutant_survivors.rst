@@ -68,13 +68,14 @@ zero for a zero addend significand. The enable is low only during a stall outsid
 the unit takes ``t = beta_s * p`` with a zero addend, and the recursion's own operations leave the
 pipeline before the recursion ends.
 
-The proofs below settle mutant 12 and leave one case of mutant 100 open.
+The proofs below settle mutant 12 only in part, since the routing of the seed in the recursion is
+read and not proven, and leave one case of mutant 100 open.
 
 Equivalence proofs
 ------------------
 
 ``make prove-mutants`` runs one Yosys script or SymbiYosys task per survivor in
-``build/h_formal/mutant_N``. The mutation is not committed. ``tests/formal/mutant_patch.py`` reads
+``build/formal/mutant_N``. The mutation is not committed. ``tests/formal/mutant_patch.py`` reads
 the survivor's row of the run's ``mutants.csv``, checks its change text and source line, and writes
 a mutated copy of ``rtl/`` with the patch ``mutant_N.patch`` beside it. The unmutated ``rtl/`` is the
 gold side. Every script first shows with ``sat -falsify`` that the mutated module alone
@@ -127,7 +128,7 @@ stays a survivor for this case.
    * - 12
      - seed miter and NaN first operand of ``mscg_fma``
      - routing of ``stage`` in ``mscg_recursion``, read and not proven
-     - equivalent
+     - equivalent under that assumption
    * - 100
      - ``mscg_fma`` miter, 1-induction with yices
      - zero addend before the enable falls
