@@ -39,7 +39,7 @@ ca1e1dc, sign-off from 12:27 UTC) and `runs/top_clock_tree.rst`, the tile's in `
 | hold, tile | no negative slack | +8.3 ps | tile sign-off | met |
 | setup, top | no negative slack | -37.6 ps on 24 endpoints (was -105.5 on 13) | top sign-off, ca1e1dc | open |
 | hold, top | no negative slack | -13.1 ps on 13 endpoints (was -18.6 on 244) | top sign-off, ca1e1dc | open |
-| flat timing across both levels | no negative slack | slow func -37.6 ps setup, fast func -16.9 ps hold | `make check-flat`, ca1e1dc | open |
+| flat timing across both levels | no negative slack | slow func -37.6 ps setup, slow shift -26.7 ps on the reset bound (was -115.4), fast hold -16.9 ps in both modes | `make check-flat`, ca1e1dc | open |
 | `core_clk` insertion delay | 595 ps (520 planned) | 673.6 ps (was 762.5) | `make check-clocks`, ca1e1dc | open |
 | `core_clk` skew, tiles and top | 100 ps | 236.7 ps (was 153.9) | `make check-clocks`, ca1e1dc | open |
 | `fab_clk` insertion delay | 350 ps (300 planned) | 324.2 ps | `make check-clocks`, ca1e1dc | met |
@@ -90,9 +90,9 @@ the tile through placement and writes its views, takes the top to its floorplan,
 --early` on the placed tile and on the top's floorplan, and holds the placed tile and the top's
 floorplan to the floorplan, scan and layout targets. On the floorplan the top's scan chains, the
 supply pins of its standard cells, its SLVT share and its utilization are reported as not run. Its
-last line is `N passed, N failed`. On a clean clone with `CI_THREADS=8` it passed all 13 steps in
-13 minutes, against 38 minutes for 51207cd with every step in sequence and the top placed
-(`runs/ci_time.rst`).
+last line is `N passed, N failed`. On a clean clone of a1a98fc with `CI_THREADS=8` it passed all 13
+steps in 13 minutes (768 s), against 38 minutes for 51207cd with every step in sequence and the top
+placed (`runs/ci_time.rst`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (about two hours on eight
 threads), runs `signoff run` on each level and then the project's own checks on the final netlists:
@@ -117,7 +117,8 @@ with the targets in `flow/tile.mk` and `flow/top.mk`.
   threshold-voltage swap crashed (`runs/top_eco_trial.rst`); the post-route stage reports only.
   32 data pins exceed the 320 ps slew limit.
 - In shift mode the test-mode bypass takes `core_rst_n` straight into the tiles' synchronous resets,
-  and flat timing misses the 909 ps reset bound (-115.4 ps on the first layout). The top alone ends
+  and flat timing misses the 909 ps reset bound (-26.7 ps on the second layout, -115.4 ps on the
+  first). The top alone ends
   the bound at the tile's pin and does not see it. The specification caps every `set_max_delay` at
   0.909 ns, so the bound cannot follow the 10 ns shift period.
 - Sign-off adds the 2.5 mW per macro of the requirements to the macro model's own power (5.8 mW in
