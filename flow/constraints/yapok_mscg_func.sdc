@@ -12,6 +12,10 @@ set scan_budget 400
 set scan_load 4
 source flow/constraints/yapok_mscg_scan.sdc
 
+# scan_en is held at 0 here, so no scan flop captures its scan input, and the setup from the scan
+# input ports is cut. Their hold stays timed, and shift mode times their setup at the tester's period.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # The clocks are asynchronous. Gray pointers and synchronized flags cross between
 # them, so each crossing is bounded by the faster period and has no hold check.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]

@@ -4,8 +4,8 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ::buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set ::pad_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ::buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set ::pad_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 # 50 um stages, since an 80 um stage of the logic row routed at 111 ps against 55 estimated
 set ::spacing 50.0
 set ::trunk_count 0

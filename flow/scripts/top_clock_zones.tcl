@@ -164,7 +164,7 @@ proc clock_zone_taps { clock zone_proc } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set net [$block findNet $clock]
-  set tap_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set tap_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
   set zones [dict create]
   foreach iterm [$net getITerms] {
     set master [[[$iterm getInst] getMaster] getName]

@@ -92,7 +92,7 @@ if { ![info exists ::macro_clock_pins] } {
   # arrival is the lead below that of the nearest register leaf. The buffer keeps the wire to
   # the macro off the branch, which would otherwise slow every register below it.
   set lead 75.0
-  set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
   set count 0
   foreach entry $::macro_clock_pins {
     lassign $entry name pin root
