@@ -62,8 +62,6 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
-# SLVT clock buffers took the estimated mean latency from the clock pin from 246 to 211 ps
-export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export MIN_CLK_ROUTING_LAYER = M4
 
 # routing and final reports

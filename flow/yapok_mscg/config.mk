@@ -77,7 +77,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan.tcl
 # afterwards.
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
-# Every clock buffer is SLVT, at both levels, to keep core_clk's insertion delay under its limit.
+# SLVT clock buffers below the taps, like the trunk, keep core_clk's insertion delay under its limit.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
   -sink_clustering_max_diameter 30 -distance_between_buffers 60 -balance_levels \
   -buf_list {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
