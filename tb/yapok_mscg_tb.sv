@@ -113,6 +113,9 @@ module yapok_mscg_tb;
   bit fab_low_previous = 1'b1;
   int core_low_fab_samples = 0;
 
+  // scan controls
+  bit test_mode_reset = 1'b0;
+
   // ingress driver
   logic [31:0] ingress_words[$];
   int ingress_tags[$];
@@ -777,6 +780,17 @@ module yapok_mscg_tb;
       end
     end
   endfunction
+
+  // The functional constraints hold scan_en and scan_mode at 0, so either one high fails the run.
+  // Only the test-mode reset at the end of the resets run raises scan_mode.
+  always @(scan_en or scan_mode) begin : scan_monitor
+    if (scan_en !== 1'b0) begin
+      fail($sformatf("scan_en is %b in a functional run (Specification, Scan and modes)", scan_en));
+    end
+    if (scan_mode !== 1'b0 && !test_mode_reset) begin
+      fail($sformatf("scan_mode is %b in a functional run (Specification, Scan and modes)", scan_mode));
+    end
+  end
 
   // core_clk monitor
   always @(posedge core_clk) begin : core_monitor
@@ -1874,6 +1888,7 @@ module yapok_mscg_tb;
     int functional_cycles;
     int scan_cycles;
     core_reset_ready_delay(functional_cycles);
+    test_mode_reset = 1'b1;
     scan_mode = 1'b1;
     core_reset_ready_delay(scan_cycles);
     fab_reset(0.17);
@@ -1882,6 +1897,7 @@ module yapok_mscg_tb;
     void'(sweep(24, 1'b0));
     wait_quiet(4000, "the sweep with scan_mode set");
     scan_mode = 1'b0;
+    test_mode_reset = 1'b0;
     if (functional_cycles > 200 || functional_cycles - scan_cycles != 2) begin
       fail($sformatf("ingress_ready rose %0d cycles after a core reset, and %0d cycles with scan_mode set (Specification, Resets and Scan)",
                      functional_cycles, scan_cycles));

@@ -33,6 +33,21 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival fab_clk] -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival fab_clk] -min 0 -add_delay [get_ports scan_en]
 
+# The tester holds the resets through the shift, and scan_mode takes each one around its
+# synchronizers into both domains. Both are therefore timed from both shift clocks with their hold
+# checks, and the crossing bound and hold cut of the clock constraints are removed from them.
+set resets [get_ports {core_rst_n fab_rst_n}]
+unset_path_exceptions -from $resets
+foreach clock {core_clk fab_clk} {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max 4000 -add_delay $resets
+  set_input_delay {*}$outside -min 0 -add_delay $resets
+}
+
+# scan_mode passes each reset around its synchronizer, so the synchronizer flops drive nothing
+# that is observed in shift, and the removal checks on their asynchronous pins are cut.
+set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"] -filter "lib_pin_name == RESETN"]
+
 set scan_budget 4000
 set scan_load 8
 source flow/constraints/yapok_mscg_scan.sdc
