@@ -89,7 +89,6 @@ export MIN_CLK_ROUTING_LAYER = M4
 # repair after global routing, with margins for the extraction that follows routing
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_bounds.tcl
 
 # routing and final reports
 export SKIP_REPORT_METRICS = 1
