@@ -42,8 +42,12 @@ these paths, because its constraints cut hold on the resets.
    fail removal/shift/SS: -0.036897 ns (at least 0), core_rst_n to u_core_reset_sync/sync_n$_DFF_PN0_/RESETN; 1 of 6 endpoints miss
 
 In shift mode the six synchronizer flops drive only the inputs of the bypass multiplexers that
-``scan_mode`` does not select. The shift constraints therefore cut hold on their ``RESETN`` pins and
-nowhere else. Every other path from the reset ports keeps its hold check.
+``scan_mode`` does not select (``rst_sync_n = scan_mode ? rst_n : sync_n`` in
+``mscg_reset_sync``, and sign-off's equivalence check holds the netlist to that RTL). The
+testbench's ``resets`` run shows the bypass as well, since it fails unless ``ingress_ready`` rises
+exactly two cycles sooner after a core reset with ``scan_mode`` set. The shift constraints therefore
+cut hold on the synchronizers' ``RESETN`` pins and nowhere else. Every other path from the reset
+ports keeps its hold check.
 
 The functional constraints cut setup from the ``scan_in`` ports and leave their hold timed. Because
 the flow's SDC reads the functional constraints, the cut reaches the flow as well. It removes only

@@ -349,3 +349,93 @@ both need the tree built again, and the first a new balance, since the tile's la
 scale with the trunk. The 16 padding buffers that the post-route stage swapped to SLVT for one
 port register's hold took that branch from 574 to about 560 ps; the port skew of ``core_clk``
 (40.4 ps, limit 50) includes it.
+
+SLVT clock network (fourth layout)
+----------------------------------
+
+On the third layout the target of the balance was set by the east tiles. Their clock pins were
+reached by the trunk alone, with no padding, and every other branch was padded to them plus the
+tile's internal 218.2 ps. The routed path to ``u_tile_3``, a tile beside the middle channel, shows where
+the latency was spent (``scripts/clock_stages.tcl`` on the final database with sign-off's SS
+extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path to ``u_tile_3``
+     - Third layout, SS (ps)
+   * - port and stem buffer
+     - 62.9
+   * - spine, four stages of 50 um
+     - 148.5
+   * - branch head and branch buffer
+     - 66.7
+   * - padding (four ``BUFx12f``)
+     - 80.1
+   * - tile clock pin
+     - 358.2
+   * - tile's own tree (Liberty view)
+     - 218.2
+
+The trunk's stages were checked again for SLVT cells with ``scripts/trunk_spacing.py``, which
+chains ``BUFx24`` at the flow's M5 clock wire and takes the table delays of the slow library. At
+50 um a stage takes 29.4 ps in SLVT against 33.6 ps in LVT, and longer stages are cheaper per um in
+both. The spacing stays at 50 um, because an 80 um stage of the logic row routed at 111 ps against
+55 ps estimated on the second layout.
+
+.. code-block:: text
+
+   BUFx24_ASAP7_75t_L         50      33.6     29.2      4.4  0.672     21.7
+   BUFx24_ASAP7_75t_SL        50      29.4     24.9      4.4  0.587     21.6
+   BUFx24_ASAP7_75t_SL        80      39.3     29.5      9.8  0.491     37.3
+
+The tile's tree was tried in SLVT first. On the placed tile of the third layout the tree builder
+was run with several settings, and the mean late arrival at the 2,428 register clock pins was read
+at the slow corner on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile tree
+     - Mean (ps)
+     - Range (ps)
+   * - stock builder, LVT (third layout)
+     - 245.9
+     - 227.1 to 254.8
+   * - SLVT buffers
+     - 210.9
+     - 194.7 to 218.9
+   * - SLVT, levels balanced
+     - 209.8
+     - 194.7 to 218.4
+   * - SLVT, clusters of 30 within 40 um
+     - 222.5
+     - 207.7 to 230.7
+   * - SLVT, the 13 clock gates in one cluster
+     - 229.7
+     - 220.8 to 244.9
+   * - SLVT, no insertion delay for the clock gates
+     - 199.0
+     - 107.5 to 236.3
+
+Larger clusters and a single cluster for the clock gates added levels below the gates, and leaving
+out the gates' insertion delay unbalanced the tree, so the SLVT buffers alone were kept. The tile
+built with them (commit 0767941) had an internal latency of 188.9 ps at SS (218.2 before), 135.6 ps
+at FF and 153.0 ps at TT. Its sign-off failed the static drop limit, however:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed
+   drop/VDD fail 0.52357 % (at most 0.5), 3.66 mV at clkbuf_4_0_0_u_update/delay_clk (25.65, 62.37)
+   SIGNOFF FAIL mscg_tile (not signed off): 25 passed; failed: ir, record
+
+The tile's power rose from 15.23 to 15.99 mW in the workload, and its 226 clock buffers took
+3.84 mW against 3.05 mW for the 229 of the LVT tree (a leaf ``BUFx24`` draws 21.2 uW of internal
+power in SLVT against 13.6 uW in LVT). The drop of 0.40% on the LVT tile leaves too little for
+that, so the tile's tree went back to LVT (commit 55b9280), and the tile of the fourth layout is
+the third layout's, whose views were written again and equal the old ones byte for byte.
+
+The top keeps SLVT for every clock buffer it adds: the trunk, the padding, the zone taps, the
+macros' clock buffers and the trees below the taps (commit 0767941). With the LVT tile the
+balance target at the clock tree fell from 612.3 to 565.7 ps, with 120 trunk buffers and 740
+padding buffers (621 before), and 6,565 hold buffers were added after the tree (6,682 before).
