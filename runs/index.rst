@@ -89,6 +89,26 @@ extraction. Hold, overflow and DRC are given once the run reaches the stage that
      - none
      - 0
      - 7,463.3
+   * - :doc:`top_route_4`
+     - f1d8c62 (tile of 227cd2a)
+     - ``yapok_mscg``
+     - GDS and sign-off
+     - +28.0
+     - 0
+     - -6.4 (SS), 3 endpoints
+     - none
+     - 0
+     - 7,502.2
+   * - :doc:`flat_timing_sdc`
+     - ed935b7 (layout), constraints of 99b6a93
+     - both levels, flat
+     - flat timing in both modes
+     - -34.4 (slow func), setup met in the other sessions
+     - -1,549.8 (slow func)
+     - +2.1
+     - not run
+     - not run
+     - not run
    * - :doc:`flat_shift`
      - 071e27e (layout)
      - both levels, flat
@@ -106,5 +126,7 @@ mutant, are recorded in :doc:`mutant_survivors`, which has no layout figures.
 The time of CI, and the checks that it leaves to the placed top, are recorded in :doc:`ci_time`.
 
 The design of the top's clock tree, with its trials at the clock tree stage and its routed result,
-is recorded in :doc:`top_clock_tree`, and the trials of a post-route repair, the failed ones and
+is recorded in :doc:`top_clock_tree`, the comparison of the global-route estimate with sign-off's
+extraction on the nets over the slew limit, with the hooks tried at global route, in
+:doc:`top_slew_correlation`, and the trials of a post-route repair, the failed ones and
 the threshold-voltage swaps that ``make`` now runs, in :doc:`top_eco_trial`.

@@ -356,26 +356,37 @@ SLVT clock network (fourth layout)
 On the third layout the target of the balance was set by the east tiles. Their clock pins were
 reached by the trunk alone, with no padding, and every other branch was padded to them plus the
 tile's internal 218.2 ps. The routed path to ``u_tile_3``, a tile beside the middle channel, shows where
-the latency was spent (``scripts/clock_stages.tcl`` on the final database with sign-off's SS
+the latency is spent (``scripts/clock_stages.tcl`` on each final database with sign-off's SS
 extraction):
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the path to ``u_tile_3``
-     - Third layout, SS (ps)
+   * - Part of the path to ``u_tile_3`` (SS)
+     - Third layout, LVT (ps)
+     - Fourth layout, SLVT (ps)
    * - port and stem buffer
      - 62.9
+     - 58.5
    * - spine, four stages of 50 um
      - 148.5
+     - 128.2
    * - branch head and branch buffer
      - 66.7
-   * - padding (four ``BUFx12f``)
-     - 80.1
+     - 57.9
+   * - padding
+     - 80.1 (four ``BUFx12f``)
+     - 68.3 (four ``BUFx12f``)
    * - tile clock pin
      - 358.2
+     - 312.9
    * - tile's own tree (Liberty view)
      - 218.2
+     - 218.2
+
+On the fourth layout the east tile ``u_tile_9`` takes no padding, and its pin is reached at
+316.5 ps through the stem, six spine stages, a branch head and one branch buffer. All twelve tile
+pins lie between 306.5 and 316.5 ps (357.2 to 364.0 ps on the third layout).
 
 The trunk's stages were checked again for SLVT cells with ``scripts/trunk_spacing.py``, which
 chains ``BUFx24`` at the flow's M5 clock wire and takes the table delays of the slow library. At
@@ -439,3 +450,50 @@ The top keeps SLVT for every clock buffer it adds: the trunk, the padding, the z
 macros' clock buffers and the trees below the taps (commit 0767941). With the LVT tile the
 balance target at the clock tree fell from 612.3 to 565.7 ps, with 120 trunk buffers and 740
 padding buffers (621 before), and 6,565 hold buffers were added after the tree (6,682 before).
+
+Routed, with sign-off's slow-corner extraction (``make check-clocks`` on the fourth layout, flow of
+f1d8c62)::
+
+    core_clk: 34480 registers, latency 502.5 ps at g_shift_11.g_update_channel_11.u_update_channel_11/out_valid$_SDFFE_PP0P_/CLK to 560.4 ps at u_spine/stage_data[0][64]$_DFF_P_/CLK
+      tile registers: 29136 clock pins, 506.0 to 553.6 ps
+      top registers: 5344 clock pins, 502.5 to 560.4 ps
+      macros, not judged: 24 clock pins, 221.4 to 465.7 ps
+    core_clk insertion delay 560.4 ps, limit 595 ps, pass
+    core_clk skew 57.9 ps, limit 100 ps, pass
+    fab_clk: 4201 registers, latency 244.6 ps at u_fifo_in_8/release_count_fab[7]$_SDFF_PN0_/CLK to 286.7 ps at u_fifo_in_7/in_data_q[35]$_DFF_P_/CLK
+    fab_clk insertion delay 286.7 ps, limit 350 ps, pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ed935b7, LVT trunk
+     - f1d8c62, SLVT trunk
+     - Limit or aim
+   * - ``core_clk`` insertion (flat, slow)
+     - 614.4 ps
+     - 560.4 ps
+     - 595 ps (570 aimed)
+   * - skew across tiles and top (flat, slow)
+     - 83.3 ps
+     - 57.9 ps
+     - 100 ps (80 aimed)
+   * - ``fab_clk`` insertion (flat, slow)
+     - 327.2 ps
+     - 286.7 ps
+     - 350 ps
+   * - balance target at the clock tree
+     - 612.3 ps
+     - 565.7 ps
+     -
+   * - padding buffers
+     - 621
+     - 740
+     -
+
+The insertion delay and the skew now meet their limits and the aims. The padding chains, also in
+SLVT, took away the post-route stage's means of mending hold at a port register: it swaps a capture
+clock's padding buffers from LVT to SLVT, and none was left in LVT. Three endpoints of the ingress
+port then missed hold at sign-off (-6.4 ps at SS, ``runs/top_route_4.rst``). The target is set by
+the unpadded east tiles, so padding buffers in LVT would leave the insertion delay where it is and
+give that means back.

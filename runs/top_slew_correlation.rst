@@ -499,8 +499,37 @@ The repeaters crowd the channel crossings, where the bus wires already meet the 
 length bound was dropped. Resizing the weak drivers adds no nets and halves the slew repair that
 follows. The padding chains' nets are a few micrometres long, so the trunk's double spacing does
 nothing for them, and the router's incremental mode failed on one of them after detailed
-placement had moved cells beside it. Which of the last hook and no hook meets sign-off's slew limit
-is decided only after detailed routing and extraction.
+placement had moved cells beside it.
+
+Both the route without a hook and the route with resized drivers were taken through detailed
+routing (0 violations each), the post-route stage and the final report, and sign-off's electrical
+and slack checks were run on both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Pins over 320 ps (SS, TT, FF)
+     - Worst pin
+     - Hold (SS)
+   * - no hook (the fourth layout, ``runs/top_route_4.rst``)
+     - 12, 1, 1
+     - 364.3 ps at ``u_pair_channel_5/_094_/A``
+     - -6.4 ps, 3 endpoints
+   * - resized drivers
+     - 7, 3, 2
+     - 387.7 ps at ``u_pair_channel_4/out_data[39]/D``
+     - -12.5 ps, 3 endpoints
+
+.. code-block:: text
+
+   fail slew/func/SS: 7 pins over; worst u_pair_channel_4/out_data[39]$_DFF_P_/D 0.3877 ns (at most 0.32), wire10937/A 0.3597 ns (at most 0.32)
+   fail hold/func/SS: -0.012548 ns (at least 0), ingress_data[21] to u_ingress/word_data[21]$_DFF_P_/D; 3 of 22307 endpoints miss, by 0.0291 ns in all
+
+The resized drivers took the slew repair at global route from 705 to 356 violations and the pins
+over the limit at the slow corner from 12 to 7, but the worst pin grew from 364.3 to 387.7 ps, the
+typical and fast corners gained pins and hold lost 6 ps, so the hook was not taken into the flow. The route with resized drivers ran at four threads in global
+routing and six in detailed routing, beside the fourth layout, and was not signed off in full.
 
 Not checked
 -----------

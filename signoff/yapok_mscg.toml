@@ -103,6 +103,12 @@ modes = ["func"]
 reason = "the fabric side's synchronized reset reaches core_clk only through a two-flop synchronizer, as the fabric reset flag"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0 in functional mode, so no scan flop captures a scan input, and the functional constraints leave the scan inputs untimed for setup; the bench fails any functional run with scan_en or scan_mode high"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ingress.chunk_length"]
 to = ["chunk_fab"]
