@@ -101,8 +101,9 @@ supply pins of its standard cells, its SLVT share and its utilization are report
 last line is `N passed, N failed`. On a clean clone of a1a98fc with `CI_THREADS=8` it passed all 13
 steps in 13 minutes (768 s), against 38 minutes for 51207cd with every step in sequence and the top
 placed (`runs/ci_time.rst`); on a clean clone of 227cd2a with `CI_THREADS=6`, beside a layout run on
-eight threads, it passed all 13 in 23 minutes, and on a clean clone of 19a55f8 with `CI_THREADS=8`
-in 13 min 25 s.
+eight threads, it passed all 13 in 23 minutes, on a clean clone of 19a55f8 with `CI_THREADS=8`
+in 13 min 25 s, and on a clean clone of c788bd5 with `CI_THREADS=6`, beside a sign-off run on
+eight threads, in 23 min 28 s.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (about 3 h 30 min on eight threads for
 the third layout, detailed routing of the top 1 h 47 min of it), runs `signoff run` on each level and then the project's own checks on the final netlists:
@@ -122,7 +123,9 @@ with the targets in `flow/tile.mk` and `flow/top.mk`.
   swapping padding buffers from LVT to SLVT, and the fourth layout's padding is SLVT already. The
   balance target is set by the unpadded east tiles, so LVT padding would keep the insertion delay
   and give the stage its means back (`runs/top_route_4.rst`, `runs/top_clock_tree.rst`). This
-  needs the top's tree built again.
+  needs the top's tree built again. Until a layout with LVT padding has been judged, the third
+  layout's flow (ed935b7 with the post-route stage of eeb3907), which met hold, is the better one
+  for a release on sign-off's verdict, and the fourth's on the clock and flat setup targets.
 - Data slew at the top: 12 pins over the 320 ps limit at the slow corner (worst 364.3 ps at
   `u_pair_channel_5/_094_/A`) and the same pin at the typical and fast corners. They are long bus
   wires, whose slew the global-route estimate reads 1.14 to 1.99 times too fast because it leaves
