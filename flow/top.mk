@@ -33,6 +33,7 @@ TOP_CTS_VARS = PRE_CTS_TCL POST_CTS_TCL FLOW_SDC SKIP_CTS_REPAIR_TIMING HOLD_SLA
   CTS_BUF_LIST CTS_BUF_DISTANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_ARGS MIN_CLK_ROUTING_LAYER \
   CORNERS SLOW_LIB_FILES FAST_LIB_FILES LAYER_PARASITICS_FILE DONT_USE_CELLS
 TOP_CTS_FILES = $(ROOT)/flow/scripts/top_cts.tcl $(ROOT)/flow/scripts/post_cts.tcl $(ROOT)/flow/scripts/top_post_cts.tcl \
+  $(ROOT)/flow/scripts/top_port_hold.tcl \
   $(ROOT)/flow/scripts/top_clock_zones.tcl $(ROOT)/flow/scripts/top_clock_trunk.tcl $(ROOT)/flow/scripts/top_scan_order.tcl \
   $(ROOT)/flow/scripts/top_floorplan.tcl \
   $(addprefix $(ROOT)/flow/constraints/yapok_mscg,.sdc _func.sdc _clocks.sdc _ports.sdc _scan.sdc)
@@ -40,6 +41,8 @@ TOP_ROUTE_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS RO
   SKIP_INCREMENTAL_REPAIR HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL \
   DETAILED_ROUTE_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER FILL_CELLS DONT_USE_CELLS \
   SLEW_MARGIN CAP_MARGIN
+# the hooks are hashed through their variables, and the file that they source here
+TOP_ROUTE_FILES = $(ROOT)/flow/scripts/top_port_hold.tcl
 TOP_ECO_VARS = RCX_RULES DONT_USE_CELLS
 TOP_ECO_FILES = $(ROOT)/flow/scripts/top_eco_extract.tcl $(ROOT)/flow/scripts/top_eco.tcl
 TOP_FINAL_VARS = PRE_FINAL_REPORT_TCL ADDITIONAL_GDS GDS_ALLOW_EMPTY PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
@@ -71,7 +74,7 @@ $(TOP_STAMPS)/cts.hash: FORCE
 	$(call top_hash,cts,$(TOP_CTS_VARS),$(TOP_CTS_FILES))
 
 $(TOP_STAMPS)/route.hash: FORCE
-	$(call top_hash,route,$(TOP_ROUTE_VARS))
+	$(call top_hash,route,$(TOP_ROUTE_VARS),$(TOP_ROUTE_FILES))
 
 $(TOP_STAMPS)/eco.hash: FORCE
 	$(call top_hash,eco,$(TOP_ECO_VARS),$(TOP_ECO_FILES))

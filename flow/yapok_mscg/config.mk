@@ -89,6 +89,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 # repair after global routing, with margins for the extraction that follows routing
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
+# The port registers keep their hold margin through the global-route repair, and the long bus
+# wires and wide combs, which extraction reads up to twice as slow as the estimate, get a slew
+# target of half the limit after it (the scripts give the figures).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_post.tcl
 
 # routing and final reports
 export SKIP_REPORT_METRICS = 1
