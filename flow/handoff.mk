@@ -92,9 +92,10 @@ $(HANDOFF)/yapok_mscg_%.sdc: flow/constraints/yapok_mscg_%.sdc $(HANDOFF)/yapok_
 	  HANDOFF_MODE_SDC=$< HANDOFF_SPEF=$(HANDOFF)/yapok_mscg_slow.spef HANDOFF_SDC=$@
 
 # file list with sizes and checksums, and the commit of the checkout that wrote it
+# The figures that a recording sign-off run writes to runs/signoff.csv do not count as a change.
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES)
 	{ echo "Yapok-MSCG hand-off views"; \
-	  echo "commit $$(git rev-parse HEAD)$$(git status --porcelain | grep -q . && echo ', with uncommitted changes')"; \
+	  echo "commit $$(git rev-parse HEAD)$$(git status --porcelain -- . ':!runs/signoff.csv' | grep -q . && echo ', with uncommitted changes')"; \
 	  echo "written $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  echo; \
 	  cd $(HANDOFF); \
