@@ -37,7 +37,7 @@ if { $level ni {top tile} } {
 
 # libraries
 set lib_dir [setting FLOW_HOME]/platforms/asap7/lib/NLDM
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {LVT SLVT} {
   foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
     read_liberty [readable $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version]

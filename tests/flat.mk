@@ -5,9 +5,11 @@ FLAT_LEVEL ?= top
 FLAT_TILE_NETLIST ?= build/signoff/mscg_tile/layout/final.v
 FLAT_TILE_SPEF_SLOW ?= build/signoff/mscg_tile/parasitics/SS.spef
 FLAT_TILE_SPEF_FAST ?= build/signoff/mscg_tile/parasitics/FF.spef
+FLAT_TILE_SPEF_TYPICAL ?= build/signoff/mscg_tile/parasitics/TT.spef
 FLAT_TOP_NETLIST ?= build/signoff/yapok_mscg/layout/final.v
 FLAT_TOP_SPEF_SLOW ?= build/signoff/yapok_mscg/parasitics/SS.spef
 FLAT_TOP_SPEF_FAST ?= build/signoff/yapok_mscg/parasitics/FF.spef
+FLAT_TOP_SPEF_TYPICAL ?= build/signoff/yapok_mscg/parasitics/TT.spef
 
 # the specification's clock limits in ps
 FLAT_INSERTION_LIMITS ?= core_clk 595 fab_clk 350
@@ -17,13 +19,15 @@ FLAT_SKEW_LIMITS ?= core_clk 100
 FLAT_THREADS ?= 4
 FLAT_TIMEOUT ?= 1800
 
-.PHONY: check-flat check-clocks
+.PHONY: check-flat check-clocks clock-figures
+
+uppercase = $(subst slow,SLOW,$(subst fast,FAST,$(subst typical,TYPICAL,$(1))))
 
 # one sta session: corner, mode, script, log (timeout stops it with status 124)
 define flat_session
 FLAT_LEVEL=$(FLAT_LEVEL) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
-  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(if $(filter slow,$(1)),$(FLAT_TILE_SPEF_SLOW),$(FLAT_TILE_SPEF_FAST)) \
-  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(if $(filter slow,$(1)),$(FLAT_TOP_SPEF_SLOW),$(FLAT_TOP_SPEF_FAST)) \
+  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(call uppercase,$(1))) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(call uppercase,$(1))) \
   FLAT_INSERTION_LIMITS="$(FLAT_INSERTION_LIMITS)" FLAT_SKEW_LIMITS="$(FLAT_SKEW_LIMITS)" \
   timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -exit -threads $(FLAT_THREADS) $(3) > $(4) 2>&1 \
   || { echo "sta exited with status $$?" >> $(4); status=1; }
@@ -62,4 +66,20 @@ check-clocks:
 	status=0; \
 	$(call flat_session,slow,func,scripts/clock_tree.tcl,$(FLAT_DIR)/clocks.log) ; \
 	grep -v '^Warning 1212' $(FLAT_DIR)/clocks.log || true; \
+	exit $$status
+
+# The same figures at every corner, for the integration notes. Only the slow corner's are held to
+# the limits, by check-clocks.
+clock-figures:
+	@command -v sta > /dev/null || { echo "sta not found" >&2; exit 1; }
+	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/clocks_{slow,typical,fast}.log
+	status=0; \
+	$(call flat_session,slow,func,scripts/clock_tree.tcl,$(FLAT_DIR)/clocks_slow.log) ; \
+	$(call flat_session,typical,func,scripts/clock_tree.tcl,$(FLAT_DIR)/clocks_typical.log) ; \
+	$(call flat_session,fast,func,scripts/clock_tree.tcl,$(FLAT_DIR)/clocks_fast.log) ; \
+	for corner in slow typical fast; do \
+	  echo "== $$corner"; \
+	  grep -v '^Warning 1212' $(FLAT_DIR)/clocks_$$corner.log || true; \
+	done; \
 	exit $$status
