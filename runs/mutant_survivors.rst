@@ -68,20 +68,25 @@ zero for a zero addend significand. The enable is low only during a stall outsid
 the unit takes ``t = beta_s * p`` with a zero addend, and the recursion's own operations leave the
 pipeline before the recursion ends.
 
-The proofs below settle mutant 12 only in part, since the routing of the seed in the recursion is
-read and not proven, and leave one case of mutant 100 open.
+The proofs below show that neither mutant changes a tile output while the tile gets commands as
+the top sends them. That rule of the top is the one part that is read and not proven.
 
 Equivalence proofs
 ------------------
 
-``make prove-mutants`` runs one Yosys script or SymbiYosys task per survivor in
-``build/formal/mutant_N``. The mutation is not committed. ``tests/formal/mutant_patch.py`` reads
-the survivor's row of the run's ``mutants.csv``, checks its change text and source line, and writes
-a mutated copy of ``rtl/`` with the patch ``mutant_N.patch`` beside it. The unmutated ``rtl/`` is the
-gold side. Every script first shows with ``sat -falsify`` that the mutated module alone
-(``mscg_fma_round``, ``mscg_lza_predictor`` or ``mscg_recip_seed``) differs from the original, so a
-patch that changes nothing cannot pass. The target also runs mutant 0 of the same draw, which the
-benches catch, and stops unless its proof fails.
+``make prove-mutants`` runs the Yosys scripts and SymbiYosys tasks of each survivor in
+``build/formal/mutant_N``. The mutation is not committed. ``tests/formal/mutant_patch.py`` finds the
+survivor's row of the run's ``mutants.csv`` by its change text, checks its source line, and writes
+a mutated copy of ``rtl/`` with the patch ``mutant_N.patch`` beside it. The row is found by text
+because a rerun can number the control draw differently. The shift-flag survivor is 99 in the
+draw of layout 071e27e and in the draw of commit cfe9d35, and 100 in the rerun, and it keeps the name
+100 here. The unmutated ``rtl/`` is the gold side. Every script first shows with ``sat -falsify``
+that the mutated module alone (``mscg_fma_round``, ``mscg_lza_predictor`` or ``mscg_recip_seed``)
+differs from the original, so a patch that changes nothing cannot pass. The target also runs two
+mutants of the same draw that the benches catch, and stops unless each of their proofs fails with a
+counterexample. Mutant 0 (sign of the product in the t unit) goes through the FMA proofs, and mutant
+1 (``select_t_c_stage`` stuck at 0) through the recursion and tile proofs. A proof that ends
+undecided or times out stops the target.
 
 All 33 rank registers of ``mscg_fma`` load on ``enable`` and have no reset, and the scripts assert
 this before they use it. A rank therefore only ever holds a value that the logic ahead of it formed
@@ -91,28 +96,47 @@ proven on both with free operands and enable, so they hold for every unit. The f
 proven with the ranks mapped to wires (``tests/formal/transparent.v``), and the start with
 ``sat -seq 4 -set-init-zero`` on the sequential miter.
 
-Mutant 12 is split in two. The first proof shows that the two seeds differ only for a NaN divisor,
-and that the filled unit returns ``7FC00000`` whenever its first operand is a NaN, for any second
-and third operand. The rest was read from ``mscg_recursion`` and is not machine-checked. The seed
-drives only ``stage``, which is loaded at ``LOAD_SEED`` together with ``minus_den`` from the same
-``result_t`` and is overwritten at ``ISSUE_E1``. In between it is selected only for the issues of
-``e0`` (first operand ``minus_den``) and ``y1`` (first operand ``result_t``, which is ``e0``). A
-NaN divisor makes both first operands NaN, and the unit's enable is forced on during a recursion.
+Mutant 12 takes two proofs. The first shows that the two seeds differ only for a NaN divisor, and
+that the filled unit returns ``7FC00000`` whenever its first operand is a NaN, for any second and
+third operand. The second (``tests/formal/recursion_12.sv``) joins an unmutated and a mutated
+``mscg_recursion``, each with its own seed table, and proves by k-induction of depth 44 that every
+output of the two is equal in every cycle, except the t unit's second and third operands, which
+differ only when its first operand is a NaN. The element terms that ``mscg_update`` ORs into the
+operands are free inputs, shared by both copies, and an OR keeps a NaN a NaN. The t unit is kept as
+four enabled ranks that carry only whether the first operand was a NaN, and its result is the
+canonical NaN when it was, else a free value that both copies share. The x and p units get equal
+operands, so their results are free values too. The t unit's enable is a free held enable ORed with
+``recursion_active``, as ``mscg_hold`` forms it. The rest of the tile is the same logic in both
+copies and sees the same inputs, so it is replaced by free inputs that both copies share.
 
-Mutant 100 is proven by 1-induction on a miter of two units (``tests/formal/miter_100.sv``) under
-the assumption that the operation taken in the last enabled cycle before the enable falls has a
-zero addend exponent. The miter also asserts the invariants that make the induction close: all
-ranks equal except ``r1_shift_out``, which differs only while held over a zero
-``r1_addend_significand``. Without the assumption the induction fails. The tile meets the
-assumption in every case but one. ``unit_enable`` is low only outside a recursion, where
-``t_operand_c`` is zero or ``FP_MINUS_ZERO``. A recursion's last issue to the unit has
-``FP_MINUS_ZERO`` as addend and is followed by cycles with a zero addend, and the early end at
-``CHECK_C1`` comes in the cycle of the issue with ``FP_MINUS_ZERO``. A ``start`` while ``frozen``
-takes ``c2 = fma(sigma, alpha_k, 1)`` with ``FP_ONE`` as addend and runs no recursion, so a stall
-can drop the enable in the next cycle. Under the mutant that operation can then take the
-``shift_out`` flag of the held cycle's operands, which changes its ``result_t`` when the original
-shifts the addend out. No proof was made that this result never reaches an output, so mutant 100
-stays a survivor for this case.
+The second proof assumes that ``start`` comes only with ``command_valid`` and never while
+``running`` is set. The top provides this, since a header is accepted only when the spine reports
+every tile idle, and the spine counts a recursion as pending from its start command to the tile's
+ready pulse. This rule of ``mscg_ingress`` and ``mscg_spine`` is read and not proven. With only the first half
+of the assumption, a bounded run of the same miter finds overlapping recursions that give the t unit
+different second and third operands beside a first operand that is not a NaN, at step 14. At the
+tile's ports, where sign-off proves with free inputs, the mutant therefore stays a survivor.
+
+Mutant 100 takes two more proofs, which close the case that the induction under an assumed zero
+addend leaves open. The first (``tests/formal/miter_shift_out.sv``) joins an unmutated and a mutated ``mscg_fma`` with free
+operands and enable, and marks an operation that stood in rank 1 over a held edge with a nonzero
+addend exponent (``tests/formal/shift_out_taint.sv``). It proves by k-induction of depth 5, with no
+assumption, that the two results are equal unless the operation in the result rank is marked. The
+second (``tests/formal/tile_units.sv``) joins two copies of ``mscg_tile`` with the FMA units cut out.
+Both copies take the same free results of the x and p units, and the same free result of the t
+unit except when the same marker, driven by the tile's t operands and enable, marks the result rank.
+The mutated copy then takes another free value. The miter compares every output, every register,
+and the operands and enables of the three units, and proves them equal by k-induction of depth 20.
+The six clock gates of ``mscg_update`` become enables of the registers that they clock, which is
+their function with ``scan_en`` at 0. The proof assumes the tile's own rule that a command or
+recursion never meets an element, and that no ``start`` comes while ``running`` is set, both of
+which the top provides as above. It asserts that one recursion runs at a time, that the unit and
+element enables agree, and that no element stands in the rank of a marked operation. Without the
+``start`` rule the miter finds a difference at step 10, with overlapping recursions, a stall and a
+marked operation that a ``den`` issue takes. The case left open before, a ``start`` while ``frozen``
+followed by a stall, lies within the inputs of the tile proof, which sets no condition on
+``frozen`` or the stall. Its ``c2`` can leave the mutated unit with another result, and the proof
+shows that no output or register of the tile takes it.
 
 .. list-table::
    :header-rows: 1
@@ -127,19 +151,39 @@ stays a survivor for this case.
      - equivalent
    * - 12
      - seed miter and NaN first operand of ``mscg_fma``
-     - routing of ``stage`` in ``mscg_recursion``, read and not proven
-     - equivalent under that assumption
+     - none
+     - seeds differ only for a NaN divisor, NaN result for a NaN first operand
+   * - 12
+     - two ``mscg_recursion`` copies, k-induction with yices
+     - no ``start`` while ``running`` (rule of the top, not proven)
+     - equivalent
    * - 100
      - ``mscg_fma`` miter, 1-induction with yices
      - zero addend before the enable falls
-     - equivalent except after a frozen ``start``
+     - equivalent under that assumption
+   * - 100
+     - ``mscg_fma`` miter with marked operations, k-induction with yices
+     - none on the operands or enable
+     - results differ only for a marked operation
+   * - 100
+     - two cut ``mscg_tile`` copies, k-induction with yices
+     - no command or recursion with an element, no ``start`` while ``running`` (rules of the top,
+       not proven)
+     - equivalent
    * - 0 (caught)
-     - as 2
+     - as 2, and the marked ``mscg_fma`` miter
      - none
      - not equivalent, as required
+   * - 1 (caught)
+     - the ``mscg_recursion`` and ``mscg_tile`` miters
+     - as for 12 and 100
+     - not equivalent, as required
 
-The run of ``make prove-mutants`` on the draw of layout 071e27e took 68 s and printed these lines
-(the first ``FAIL`` of each survivor is its module-alone check):
+The run of ``make prove-mutants`` on the tree of commit cfe9d35 with the proofs of this section added, with ``FORMAL_CSV`` set to the ``mutants.csv`` of
+the sign-off run named below, took 547 s and printed these lines, shortened to the folder below
+``build/formal``. The first ``FAIL`` of each survivor's Yosys log is its module-alone check. The
+controls failed at step 1 (mutant 0, rank 1 of the marked ``mscg_fma`` miter), step 17 (mutant 1,
+``recursion_12``) and step 18 (mutant 1, ``shift_out_tile``).
 
 .. code-block:: text
 
@@ -156,12 +200,21 @@ The run of ``make prove-mutants`` on the draw of layout 071e27e took 68 s and pr
    mutant_25/mutant_25.log:SAT proof finished - model found: FAIL!
    mutant_25/mutant_25.log:SAT proof finished - no model found: SUCCESS!
    mutant_25/mutant_25.log:SAT proof finished - no model found: SUCCESS!
-   SBY  9:24:38 [mutant_100] engine_0.induction: ##   0:00:25  Temporal induction successful.
-   SBY  9:24:38 [mutant_100] summary: successful proof by k-induction.
-   SBY  9:24:38 [mutant_100] DONE (PASS, rc=0)
+   mutant_0/shift_out_unit/logfile.txt:SBY  7:14:30 [shift_out_unit] DONE (FAIL, rc=2)
+   mutant_1/recursion_12/logfile.txt:SBY  7:14:33 [recursion_12] DONE (FAIL, rc=2)
+   mutant_1/shift_out_tile/logfile.txt:SBY  7:16:34 [shift_out_tile] DONE (FAIL, rc=2)
+   mutant_100/mutant_100/logfile.txt:SBY  7:18:36 [mutant_100] DONE (PASS, rc=0)
+   mutant_100/shift_out_tile/logfile.txt:SBY  7:23:25 [shift_out_tile] DONE (PASS, rc=0)
+   mutant_100/shift_out_unit/logfile.txt:SBY  7:21:10 [shift_out_unit] DONE (PASS, rc=0)
+   mutant_12/recursion_12/logfile.txt:SBY  7:18:01 [recursion_12] DONE (PASS, rc=0)
 
-The sign-off command was not rerun, so its counts below are unchanged. Its own proof step still
-reports these mutants as survivors, because it works on the whole tile.
+Each ``PASS`` above is a "successful proof by k-induction" in the task's summary.
+
+The csv of that run comes from ``signoff run signoff/mscg_tile.toml --only mutants`` on a clean
+export of the same tree, which passed in 228 s with the same survivors (2, 12, 18 and 25, and 99 of
+the control draw). The counts below are those of the earlier runs and are unchanged. The command's
+own proof step still reports these mutants as survivors, because it proves on the tile's ports with
+free inputs, where the rules of the top do not hold.
 
 Results
 -------

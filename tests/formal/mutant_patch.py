@@ -17,6 +17,13 @@ EDITS = {
         "old": "operand_a[31] ^ operand_b[31]",
         "new": "operand_a[31] ^ 1'b1",
     },
+    # caught by the benches, the recursion proofs must fail on it
+    1: {
+        "change": "'phase[ISSUE_Y1-2] | phase[ISSUE_Y2-2]' stuck at 0, "
+                  "in the logic of u_recursion.select_t_c_stage",
+        "old": "phase[ISSUE_Y1-2] | phase[ISSUE_Y2-2];",
+        "new": "1'b0;",
+    },
     2: {
         "change": "u_fma_t.u_round.normalized[75] stuck at 0 in 'normalized[75] & normalized[50]', "
                   "in the logic of u_fma_t.u_round.sticky_bit",
@@ -67,15 +74,20 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
-    rows = {int(row["number"]): row for row in csv.DictReader(open(args.csv))}
-    if args.number not in rows or args.number not in EDITS:
-        sys.exit(f"mutant {args.number}: not in the csv or has no edit")
-    row = rows[args.number]
+    if args.number not in EDITS:
+        sys.exit(f"mutant {args.number}: has no edit")
     edit = EDITS[args.number]
 
+    # a rerun can number the control draw differently, so the row is found by its change text
+    rows = [row for row in csv.DictReader(open(args.csv))
+            if row["change"].split(": ", 1)[-1] == edit["change"]]
+    if len(rows) != 1:
+        sys.exit(f"mutant {args.number}: {len(rows)} rows of the csv hold the edit's change text")
+    row = rows[0]
+    if int(row["number"]) != args.number:
+        print(f"mutant {args.number} is number {row['number']} of this draw", file=sys.stderr)
+
     match = re.match(r"rtl/(\S+\.sv):(\d+): (.*)$", row["change"])
-    if not match or match.group(3) != edit["change"]:
-        sys.exit(f"mutant {args.number}: change text differs from the edit's:\n  {row['change']}")
     name, line = match.group(1), int(match.group(2)) + edit.get("offset", 0)
 
     source = (pathlib.Path(args.rtl) / name).read_text().splitlines(keepends=True)
