@@ -69,7 +69,7 @@ the unit takes ``t = beta_s * p`` with a zero addend, and the recursion's own op
 pipeline before the recursion ends.
 
 The proofs below show that neither mutant changes a tile output while the tile gets commands as
-the top sends them. That rule of the top is the one part that is read and not proven.
+the top sends them, and a proof on the top shows that every tile gets its commands that way.
 
 Equivalence proofs
 ------------------
@@ -112,10 +112,11 @@ copies and sees the same inputs, so it is replaced by free inputs that both copi
 The second proof assumes that ``start`` comes only with ``command_valid`` and never while
 ``running`` is set. The top provides this, since a header is accepted only when the spine reports
 every tile idle, and the spine counts a recursion as pending from its start command to the tile's
-ready pulse. This rule of ``mscg_ingress`` and ``mscg_spine`` is read and not proven. With only the first half
-of the assumption, a bounded run of the same miter finds overlapping recursions that give the t unit
-different second and third operands beside a first operand that is not a NaN, at step 14. At the
-tile's ports, where sign-off proves with free inputs, the mutant therefore stays a survivor.
+ready pulse. The proof on the top below shows that ``mscg_ingress`` and ``mscg_spine`` keep this
+rule. With only the first half of the assumption, a bounded run of the same miter finds
+overlapping recursions that give the t unit different second and third operands beside a first
+operand that is not a NaN, at step 14. At the tile's ports, where sign-off proves with free
+inputs, the mutant therefore stays a survivor.
 
 Mutant 100 takes two more proofs, which close the case that the induction under an assumed zero
 addend leaves open. The first (``tests/formal/miter_shift_out.sv``) joins an unmutated and a mutated ``mscg_fma`` with free
@@ -130,13 +131,66 @@ and the operands and enables of the three units, and proves them equal by k-indu
 The six clock gates of ``mscg_update`` become enables of the registers that they clock, which is
 their function with ``scan_en`` at 0. The proof assumes the tile's own rule that a command or
 recursion never meets an element, and that no ``start`` comes while ``running`` is set, both of
-which the top provides as above. It asserts that one recursion runs at a time, that the unit and
-element enables agree, and that no element stands in the rank of a marked operation. Without the
-``start`` rule the miter finds a difference at step 10, with overlapping recursions, a stall and a
-marked operation that a ``den`` issue takes. The case left open before, a ``start`` while ``frozen``
+which the proof on the top below shows. It asserts that one recursion runs at a time, that the
+unit and element enables agree, and that no element stands in the rank of a marked operation.
+Without the ``start`` rule the miter finds a difference at step 10, with overlapping recursions, a
+stall and a marked operation that a ``den`` issue takes. The case left open before, a ``start`` while ``frozen``
 followed by a stall, lies within the inputs of the tile proof, which sets no condition on
 ``frozen`` or the stall. Its ``c2`` can leave the mutated unit with another result, and the proof
 shows that no output or register of the tile takes it.
+
+The rules that both tile proofs assume are proven on ``yapok_mscg`` by
+``tests/formal/top_rules.sv``. It instantiates the top and forms the assumed expressions by
+hierarchical reference to the same nets of each of the 12 tile instances, ``u_tile_0`` to
+``g_shift_11.u_tile_11``. From ``tests/formal/tile_units.sv`` these are
+``!(recursion_active && element_busy)`` and ``!(start && u_recursion.running)`` on the tile's own
+nets, and from ``tests/formal/recursion_12.sv`` it is ``!start || (command_valid && !running)`` on
+the ports and the ``running`` register of the tile's ``u_recursion``. ``tests/formal/top_rules.sby``
+asserts all three in every cycle from the first edge of the power-up reset on. Before that edge a
+tile holds whatever it powered up with, and the tile proofs start from zeros instead, where the
+three expressions hold.
+
+This leaves one gap open. The base case of the tile proofs starts every register from zero, the
+data registers without a reset among them, while after a real reset those registers hold whatever
+they powered up with. The proofs therefore show equivalence from a zero start only, not from every
+state that a reset leaves.
+
+The proof keeps the unmodified RTL of the ingress, the spine, the 12 tiles, the core sides of the
+12 inbound FIFOs and the pair channel registers. Everything else is replaced by free inputs, which
+can take every value that the real logic gives and more. These are the results of the
+36 FMA units, the read words of the inbound macros, the outputs of the status unit (``status_empty``
+among them) and of the 12 outbound FIFOs (so the stall and their clear flags come at any time), and
+every ``fab_clk`` register, so that nothing is assumed about the relation of the two clocks. The
+registers behind clock gates hold data that no check reads, and the script stops if one of them
+is left. Every port of the top is free, ``scan_en``, ``scan_mode``, ``fab_rst_n`` and the fabric
+streams included, except that ``core_rst_n`` is low in the first cycle. The Resets section of the
+interface chapter asks for 16 cycles, so one cycle is the weaker assumption, and later resets may
+come at any time and for any length.
+
+The proof is a k-induction of depth 10 with yices. It also asserts and proves five invariants that
+the induction needs:
+
+* each tile's sequencer has exactly one phase bit set while it runs and none otherwise, and the
+  spine holds the recursion as pending while it runs
+* the stall and abort ranks of the spine, the inbound FIFO readers, the pair channels and the tiles
+  agree
+* a pair in an inbound FIFO reader or a pair channel register has the spine's residual at the same
+  stage beside it, and a pair in a tile's port register has the residual in the register beside it
+* while a command packet or a command is on its way, and while a recursion runs, no element lies
+  in the skid buffer, the spine or the tiles, and a running recursion also finds the ingress closed
+  with no packet open
+* within a command packet, the next command code plus the words still owed is at most
+  ``CMD_BETA_K + 1``, so a ``start`` is always the last word of its packet
+
+``make prove-mutants`` runs the proof in ``build/formal/top_rules`` before the survivors' proofs,
+with two controls. Each control runs the same task on a copy of ``rtl/`` in which one edited line
+opens a gate, with only the three rules asserted, and the target stops unless it fails on its
+rule. Without ``pending`` in the spine's idle flag, a second step-scalar header is accepted one
+cycle after the recursions of the first start, and its ``start`` reaches tile 8 while that tile's
+recursion still runs (``start_rules`` and ``recursion_rules``, step 18). Without ``tiles_idle`` in
+the ingress's header check, an initial-coefficients header with no payload follows a one-word
+residual packet, and its command reaches every tile in the same cycle as the element
+(``element_rules``, step 15).
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +209,7 @@ shows that no output or register of the tile takes it.
      - seeds differ only for a NaN divisor, NaN result for a NaN first operand
    * - 12
      - two ``mscg_recursion`` copies, k-induction with yices
-     - no ``start`` while ``running`` (rule of the top, not proven)
+     - no ``start`` while ``running`` (rule of the top, proven on ``yapok_mscg``)
      - equivalent
    * - 100
      - ``mscg_fma`` miter, 1-induction with yices
@@ -168,8 +222,18 @@ shows that no output or register of the tile takes it.
    * - 100
      - two cut ``mscg_tile`` copies, k-induction with yices
      - no command or recursion with an element, no ``start`` while ``running`` (rules of the top,
-       not proven)
+       proven on ``yapok_mscg``)
      - equivalent
+   * - 12, 100
+     - the tile proofs' assumptions at all 12 tiles of ``yapok_mscg``, with free FMA results, macro
+       words, status unit, outbound FIFOs and ``fab_clk`` registers, k-induction with yices
+     - ``core_rst_n`` low in the first cycle
+     - hold in every cycle after the power-up reset
+   * - 12, 100 (controls)
+     - the same, on the spine without its pending recursions and on the ingress without the tiles'
+       idle flag
+     - as above
+     - counterexample to a tile rule, as required
    * - 0 (caught)
      - as 2, and the marked ``mscg_fma`` miter
      - none
@@ -179,14 +243,20 @@ shows that no output or register of the tile takes it.
      - as for 12 and 100
      - not equivalent, as required
 
-The run of ``make prove-mutants`` on the tree of commit cfe9d35 with the proofs of this section added, with ``FORMAL_CSV`` set to the ``mutants.csv`` of
-the sign-off run named below, took 547 s and printed these lines, shortened to the folder below
-``build/formal``. The first ``FAIL`` of each survivor's Yosys log is its module-alone check. The
-controls failed at step 1 (mutant 0, rank 1 of the marked ``mscg_fma`` miter), step 17 (mutant 1,
-``recursion_12``) and step 18 (mutant 1, ``shift_out_tile``).
+The run of ``make prove-mutants`` on the working tree of commit b8b22b6 with the proof on the top
+added, with ``FORMAL_CSV`` set to the ``mutants.csv`` of the sign-off run named below, took 522 s
+and printed these lines, shortened to the folder below ``build/formal``. The proof on the top and
+its two controls took the first 27 s of it. The first ``FAIL`` of each survivor's Yosys log is its
+module-alone check. The controls failed at step 1 (mutant 0, rank 1 of the marked ``mscg_fma``
+miter), step 17 (mutant 1, ``recursion_12``), step 18 (mutant 1, ``shift_out_tile``), step 18
+(spine control) and step 15 (ingress control).
 
 .. code-block:: text
 
+   top_rules/top_rules_spine_control/logfile.txt:SBY  7:54:29 [top_rules_spine_control] DONE (FAIL, rc=2)
+   top_rules/top_rules_spine_control/logfile.txt:SBY  7:54:29 [top_rules_spine_control] summary:   failed assertion top_rules._witness_.assert_auto_add_cc_44_add_formal_10721 at start_rules step 18
+   top_rules/top_rules_ingress_control/logfile.txt:SBY  7:54:38 [top_rules_ingress_control] DONE (FAIL, rc=2)
+   top_rules/top_rules_ingress_control/logfile.txt:SBY  7:54:38 [top_rules_ingress_control] summary:   failed assertion top_rules._witness_.assert_auto_add_cc_44_add_formal_10720 at element_rules step 15
    mutant_0/mutant_0.log:SAT proof finished - no model found: SUCCESS!
    mutant_0/mutant_0.log:SAT proof finished - model found: FAIL!
    mutant_12/mutant_12.log:SAT proof finished - model found: FAIL!
@@ -200,18 +270,22 @@ controls failed at step 1 (mutant 0, rank 1 of the marked ``mscg_fma`` miter), s
    mutant_25/mutant_25.log:SAT proof finished - model found: FAIL!
    mutant_25/mutant_25.log:SAT proof finished - no model found: SUCCESS!
    mutant_25/mutant_25.log:SAT proof finished - no model found: SUCCESS!
-   mutant_0/shift_out_unit/logfile.txt:SBY  7:14:30 [shift_out_unit] DONE (FAIL, rc=2)
-   mutant_1/recursion_12/logfile.txt:SBY  7:14:33 [recursion_12] DONE (FAIL, rc=2)
-   mutant_1/shift_out_tile/logfile.txt:SBY  7:16:34 [shift_out_tile] DONE (FAIL, rc=2)
-   mutant_100/mutant_100/logfile.txt:SBY  7:18:36 [mutant_100] DONE (PASS, rc=0)
-   mutant_100/shift_out_tile/logfile.txt:SBY  7:23:25 [shift_out_tile] DONE (PASS, rc=0)
-   mutant_100/shift_out_unit/logfile.txt:SBY  7:21:10 [shift_out_unit] DONE (PASS, rc=0)
-   mutant_12/recursion_12/logfile.txt:SBY  7:18:01 [recursion_12] DONE (PASS, rc=0)
+   mutant_0/shift_out_unit/logfile.txt:SBY  7:54:55 [shift_out_unit] DONE (FAIL, rc=2)
+   mutant_1/recursion_12/logfile.txt:SBY  7:54:58 [recursion_12] DONE (FAIL, rc=2)
+   mutant_1/shift_out_tile/logfile.txt:SBY  7:56:54 [shift_out_tile] DONE (FAIL, rc=2)
+   mutant_100/mutant_100/logfile.txt:SBY  7:58:50 [mutant_100] DONE (PASS, rc=0)
+   mutant_100/shift_out_tile/logfile.txt:SBY  8:02:58 [shift_out_tile] DONE (PASS, rc=0)
+   mutant_100/shift_out_unit/logfile.txt:SBY  8:01:05 [shift_out_unit] DONE (PASS, rc=0)
+   mutant_12/recursion_12/logfile.txt:SBY  7:58:20 [recursion_12] DONE (PASS, rc=0)
+   top_rules/top_rules_ingress_control/logfile.txt:SBY  7:54:38 [top_rules_ingress_control] DONE (FAIL, rc=2)
+   top_rules/top_rules_proof/logfile.txt:SBY  7:54:43 [top_rules_proof] DONE (PASS, rc=0)
+   top_rules/top_rules_spine_control/logfile.txt:SBY  7:54:29 [top_rules_spine_control] DONE (FAIL, rc=2)
 
 Each ``PASS`` above is a "successful proof by k-induction" in the task's summary.
 
 The csv of that run comes from ``signoff run signoff/mscg_tile.toml --only mutants`` on a clean
-export of the same tree, which passed in 228 s with the same survivors (2, 12, 18 and 25, and 99 of
+export of the tree of commit cfe9d35 with the tile proofs added, whose ``rtl/`` is unchanged since,
+and that run passed in 228 s with the same survivors (2, 12, 18 and 25, and 99 of
 the control draw). The counts below are those of the earlier runs and are unchanged. The command's
 own proof step still reports these mutants as survivors, because it proves on the tile's ports with
 free inputs, where the rules of the top do not hold.
