@@ -14,8 +14,10 @@
 # port_hold_set: the uncertainty on the clock pins of the registers that a data input reaches.
 # port_hold_unset: the same pins back to the clock's own uncertainty.
 
-# the clock's own hold uncertainty (yapok_mscg_clocks.sdc) and the margin on top of it, in ps
+# the clocks' own uncertainties (yapok_mscg_clocks.sdc) and the hold margin on top, in ps
+# A pin's uncertainty replaces the clock's for setup too, so the setup figure is set with it.
 set ::port_hold_clock_uncertainty 8
+set ::port_hold_setup_uncertainty 30
 set ::port_hold_extra 15
 # the data inputs of yapok_mscg, unless the caller named others
 if { ![info exists ::port_hold_inputs] } {
@@ -67,6 +69,7 @@ proc port_hold_pins {} {
 
 proc port_hold_set {} {
   set ::port_hold_clock_pins [port_hold_pins]
+  set_clock_uncertainty -setup $::port_hold_setup_uncertainty $::port_hold_clock_pins
   set_clock_uncertainty -hold [expr { $::port_hold_clock_uncertainty + $::port_hold_extra }] \
     $::port_hold_clock_pins
   puts "port_hold: hold uncertainty [expr { $::port_hold_clock_uncertainty + $::port_hold_extra }] ps\
@@ -77,7 +80,7 @@ proc port_hold_unset {} {
   if { ![info exists ::port_hold_clock_pins] } {
     error "port_hold_unset: port_hold_set was not called in this session"
   }
-  unset_clock_uncertainty -hold $::port_hold_clock_pins
+  unset_clock_uncertainty -setup -hold $::port_hold_clock_pins
   puts "port_hold: uncertainty taken off [llength $::port_hold_clock_pins] clock pins"
   unset ::port_hold_clock_pins
 }
