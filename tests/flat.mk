@@ -19,7 +19,7 @@ FLAT_SKEW_LIMITS ?= core_clk 100
 FLAT_THREADS ?= 4
 FLAT_TIMEOUT ?= 1800
 
-.PHONY: check-flat check-clocks clock-figures
+.PHONY: check-flat check-clocks clock-figures check-flat-slew
 
 uppercase = $(subst slow,SLOW,$(subst fast,FAST,$(subst typical,TYPICAL,$(1))))
 
@@ -81,5 +81,20 @@ clock-figures:
 	for corner in slow typical fast; do \
 	  echo "== $$corner"; \
 	  grep -v '^Warning 1212' $(FLAT_DIR)/clocks_$$corner.log || true; \
+	done; \
+	exit $$status
+
+# transition limits of every cell of both levels, at the slow and the fast corner
+check-flat-slew:
+	@command -v sta > /dev/null || { echo "sta not found" >&2; exit 1; }
+	mkdir -p $(FLAT_DIR)
+	rm -f $(FLAT_DIR)/slew_{slow,fast}.log
+	status=0; \
+	$(call flat_session,slow,func,scripts/flat_slew.tcl,$(FLAT_DIR)/slew_slow.log) ; \
+	$(call flat_session,fast,func,scripts/flat_slew.tcl,$(FLAT_DIR)/slew_fast.log) ; \
+	for corner in slow fast; do \
+	  echo "== $$corner"; \
+	  grep -v '^Warning 1212' $(FLAT_DIR)/slew_$$corner.log || true; \
+	  grep -q '^flat slew .* pass$$' $(FLAT_DIR)/slew_$$corner.log || status=1; \
 	done; \
 	exit $$status
