@@ -119,6 +119,16 @@ extraction. Hold, overflow and DRC are given once the run reaches the stage that
      - not run
      - not run
      - not run
+   * - :doc:`release_1_0`
+     - 01ae4a1
+     - both levels
+     - sign-off (SIGNOFF PASS at both levels)
+     - +2.7
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 7,927 (top's own cells)
 
 The surviving mutants of the FMA units, and the test that now catches the top's anticipator
 mutant, are recorded in :doc:`mutant_survivors`, which has no layout figures.

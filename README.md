@@ -8,23 +8,22 @@ x += alpha_s p and p = zeta_s r + beta_s p, at one element per cycle for all shi
 (`yapok_mscg`) with the ingress, the spine register, 24 two-clock FIFO macros and the status egress.
 It targets ASAP7 at 1.0 GHz (`core_clk`) and 1.1 GHz (`fab_clk`) with OpenROAD-flow-scripts.
 
-![routed top (fourth layout), M8, M9, the front-end, implant and marker layers left out](runs/top_route.png)
+![routed top (fourth layout; the release layout's picture is not yet written), M8, M9, the front-end, implant and marker layers left out](runs/top_route.png)
 
-The design is **not signed off**. The tile is signed off (`SIGNOFF PASS mscg_tile`, 27 checks, run
-of 2026-12-23 19:50 UTC on the tile built from 227cd2a, whose database the fourth top layout uses
-unchanged). The top's fourth layout (flow of f1d8c62, RTL of 021ef2d) is routed to GDS with an SLVT
-clock network. Its sign-off run of 2026-12-24 05:03 UTC gives `SIGNOFF FAIL yapok_mscg`: 24 checks
-pass, data slew is open on 12 pins, hold misses at three ingress port registers by 6.4 ps, and
-crossings and levels failed on a crossing entry and a tile sign-off that the run did not have yet
-(`signoff/pending`, `runs/top_route_4.rst`); a partial run with both in place passes crossings,
-levels, power and static drop. The project's clock check now passes, and flat timing misses only on the same port registers' hold. The third layout
-(flow of ed935b7) passed hold and was open on data slew alone, but missed the insertion delay
-and flat timing. The RTL was frozen at fb0a571; it changed since for the status and ingress ports,
-whose reason is the setup miss of the first layout (design review L1).
+Both levels give `SIGNOFF PASS` in the release 1.0 run, one `make signoff` from a clean clone of
+01ae4a1 on eight threads (`runs/release_1_0.rst`): `SIGNOFF PASS mscg_tile: 26 passed` and
+`SIGNOFF PASS yapok_mscg: 29 passed`, with every own check of `make signoff` passing. One weakness
+that sign-off does not judge stays open: `make check-flat-slew` finds 269 pins over the 320 ps
+transition limit inside the tiles at SS, at inputs driven by the top's broadcast nets, because the
+tile's timing view sets no limit on its input pins (`signoff/pending`). The design is therefore
+signed off by the sign-off command, but not clean on that own check. `signoff run --release` has not
+been run.
 
 ## Targets and results
 
-Figures are from the run and layout named in each row. Setup is at the slow corner (SS, 0.63 V,
+Figures are from the run and layout named in each row. "release run" is `make signoff` on a
+clean clone of 01ae4a1 (06:55 to 11:51 UTC on 2026-12-24, `runs/release_1_0.rst`); rows that do not
+name it still hold the figures of the earlier runs that they name. Setup is at the slow corner (SS, 0.63 V,
 100 C) and hold at every corner, with 30 and 8 ps of uncertainty and 5% derate, on sign-off's own
 extraction. The top's fourth layout is recorded in `runs/top_route_4.rst` (flow of f1d8c62,
 sign-off from 05:03 UTC on 2026-12-24), the third in `runs/top_route_3.rst` (flow of ed935b7,
@@ -35,8 +34,8 @@ tile's in `runs/tile_route.rst` (layout of 8c8b892, whose sign-off figures the t
 
 | Target | Specification | Result | Run, layout | State |
 |---|---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tile sign-off, 227cd2a | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 24 passed, slack (hold), crossings and levels failed, electrical open (ed935b7: SIGNOFF OPEN, 28 passed, electrical open) | top sign-off, f1d8c62 | open |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | release run, 01ae4a1 | met |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release run, 01ae4a1 | met |
 | sustained rate | 1.0 element per cycle | 1.0000 (`bench_elements_per_cycle`), on RTL and in the gate-level runs of both final netlists | tile sign-off of 2026-12-23 19:50 UTC, top sign-off of 2026-12-24 05:03 UTC | met |
 | recursion bound | 60 cycles | 49 cycles (`bench_recursion_cycles`), on RTL and in the gate-level runs of both final netlists | tile sign-off of 2026-12-23 19:50 UTC, top sign-off of 2026-12-24 05:03 UTC | met |
 | gate-level runs | every run from random starts | 24 of 24 at both levels | tile sign-off, top sign-off of f1d8c62 | met |
@@ -45,21 +44,21 @@ tile's in `runs/tile_route.rst` (layout of 8c8b892, whose sign-off figures the t
 | FMA against the host `fmaf` | bit-exact | 40,133 of 40,133 vectors | `make check-fma` | met |
 | setup, tile | no negative slack | +15.8 ps | tile sign-off | met |
 | hold, tile | no negative slack | +8.3 ps | tile sign-off | met |
-| setup, top | no negative slack | +28.0 ps (ed935b7 +4.3 ps) | top sign-off, f1d8c62 | met |
-| hold, top | no negative slack | -6.4 ps at SS, -5.2 ps at FF, on 3 ingress port registers (ed935b7 +2.1 ps) | top sign-off, f1d8c62 | open |
-| flat timing across both levels | no negative slack | setup passes in both modes at both corners (slow func +17.7 ps; ed935b7 -37.2 and -79.3 ps); hold -12.5 ps slow and -18.7 ps fast on the ingress port registers (ed935b7 passed) | `make check-flat`, f1d8c62 | open |
-| `core_clk` insertion delay | 595 ps (520 planned) | 560.4 ps (ed935b7 614.4, earlier 673.6 and 762.5) | `make check-clocks`, f1d8c62 | met |
-| `core_clk` skew, tiles and top | 100 ps | 57.9 ps (ed935b7 83.3) | `make check-clocks`, f1d8c62 | met |
-| `fab_clk` insertion delay | 350 ps (300 planned) | 286.7 ps (ed935b7 327.2) | `make check-clocks`, f1d8c62 | met |
+| setup, top | no negative slack | +2.7 ps | release run, 01ae4a1 | met |
+| hold, top | no negative slack | +4.9 ps SS, +12.8 ps TT, +2.1 ps FF; ingress port registers +32.0, +25.5, +17.0 ps | release run, 01ae4a1 | met |
+| flat timing across both levels | no negative slack | slow func setup +3.2 ps, hold +4.9 ps; fast hold +2.1 ps; both modes pass | `make check-flat`, release run | met |
+| `core_clk` insertion delay | 595 ps (520 planned) | 562.5 ps | `make check-clocks`, release run | met |
+| `core_clk` skew, tiles and top | 100 ps | 59.8 ps | `make check-clocks`, release run | met |
+| `fab_clk` insertion delay | 350 ps (300 planned) | 286.1 ps | `make check-clocks`, release run | met |
 | port skew | 50 ps `core_clk`, 45.5 ps `fab_clk` | 12.3 ps and 20.1 ps (ed935b7 40.4 and 20.9) | top sign-off, f1d8c62 | met |
 | clock slew | 60 ps at typical | 56.2 ps, no pin over (ed935b7 43.6 ps) | top sign-off, f1d8c62 | met |
-| data slew | 320 ps | 12 pins over at SS, worst 364.3 ps; 1 at TT and 1 at FF (ed935b7: 14 at SS, 33 at FF) | top sign-off, f1d8c62 | open |
+| data slew | 320 ps | no pin over at any corner in sign-off; 269 pins over at SS inside the tiles in `make check-flat-slew` | release run, 01ae4a1 | open |
 | static drop, tile | 0.5% | 0.40% | tile sign-off | met |
 | static drop, top | 2.5% | VDD 1.67%, VSS 1.64% (ed935b7 1.67%, 1.41%), from all M9 pins, macros at 8.3 mW | `signoff run --only levels,power,ir,crossings`, f1d8c62 | met |
-| static drop, sum | 3% per rail | VDD 2.06%, VSS 2.02% | `make check-drop` on that run, f1d8c62 | met |
+| static drop, sum | 3% per rail | VDD 2.065%, VSS 2.010% | `make check-drop`, release run | met |
 | DRC, LVS, routing | clean | clean at both levels | tile sign-off, top sign-off of f1d8c62 | met |
 | no input port on a clock-gate enable | none | none at either level | `make check-gate-enables`, f1d8c62 | met |
-| SLVT share | at most 32% per level | tile 0.24%, top 4.65% (SLVT clock network; ed935b7 0.61%) | `make check-layout-tile`, `check-layout-top`, f1d8c62 | met |
+| SLVT share | at most 32% per level | tile 0.24%, top 4.17% | `make check-layout-tile`, `check-layout-top`, release run | met |
 | tile utilization | 58% starting | 58.1% at the floorplan, 61.2% routed | tile sign-off | met |
 | top outline | aspect 1.0 to 1.3, channels of 12 um or less, 118,400 um2 | 378.2 x 312.9 um (118,355 um2), 1.21, 11.70 to 11.90 um | `make check-layout-top`, f1d8c62 | met |
 | scan | every chain shifts | 28 chains, 38,675 flops at the top | `make check-scan-top`, f1d8c62 | met |
@@ -116,33 +115,15 @@ with the targets in `flow/tile.mk` and `flow/top.mk`.
 
 ## Open items
 
-- Hold at the top: -6.4 ps at SS, -0.2 ps at TT and -5.2 ps at FF on three ingress port registers
-  (`ingress_data` to `u_ingress/word_data`), and -12.5 ps and -18.7 ps on the same registers in
-  the flat sessions. Their input delay refers to the mean clock arrival, while the padding reaches
-  their capture clock 72 ps later. The post-route stage mended such misses on the third layout by
-  swapping padding buffers from LVT to SLVT, and the fourth layout's padding is SLVT already. The
-  balance target is set by the unpadded east tiles, so LVT padding would keep the insertion delay
-  and give the stage its means back (`runs/top_route_4.rst`, `runs/top_clock_tree.rst`). This
-  needs the top's tree built again. Until a layout with LVT padding has been judged, the third
-  layout's flow (ed935b7 with the post-route stage of eeb3907), which met hold, is the better one
-  for a release on sign-off's verdict, and the fourth's on the clock and flat setup targets.
-- Data slew at the top: 12 pins over the 320 ps limit at the slow corner (worst 364.3 ps at
-  `u_pair_channel_5/_094_/A`) and the same pin at the typical and fast corners. They are long bus
-  wires, whose slew the global-route estimate reads 1.14 to 1.99 times too fast because it leaves
-  out the coupling to the neighbouring wires. Repeaters on every wire over 80 um overflowed global
-  routing, and stronger drivers on long nets gave 7 pins with a worse worst pin (387.7 ps)
-  (`runs/top_slew_correlation.rst`). The drivers are SLVT already.
-- The crossings check of the fourth layout's sign-off failed on the scan inputs, which the setup
-  cut of functional mode turns into asynchronous inputs. They are now listed as static in
-  functional mode with their reason, and `signoff run --only levels,power,ir,crossings` on the
-  fourth layout passes crossings (7 of 7), levels, power (447.7 mW) and static drop. The whole top
-  sign-off has not been run again with the entry.
-- Sign-off adds the 2.5 mW per macro of the requirements to the macro model's own power (5.8 mW in
-  the workload), so its drop counts 8.3 mW per macro, and it feeds the grid from all M9 pins
-  because no bump map is given.
-- Tile mutant 12 is proven only with the seed's routing in the recursion read rather than proven,
-  and mutant 100 stays open for a frozen tile's `start` followed by a stall
-  (`runs/mutant_survivors.rst`).
-- The integration notes give figures of the first layout; `make handoff` builds the hand-off folder
-  from the current final databases (written from the third layout in 5.5 minutes). The release
-  run has not been made.
+- Slew inside the tiles at inputs driven by the top: `make check-flat-slew` finds 269 pins over
+  320 ps at SS and 199 at FF (worst 1,186 ps at `u_tile_9/hold2326/A` on `bcast_valid`). The tile's
+  timing view sets no transition limit on its input pins, so the top's repair and sign-off do not
+  see them (`runs/release_1_0.rst`).
+- Setup at the top is +2.7 ps. The release flow repaired the port registers with no setup
+  uncertainty on their clock pins; commit 8f16f9f mends that and has not been routed.
+- Tile mutants 12 and 100: the first proof of 12 covers the seed for a NaN divisor. The routing of
+  the seed in `mscg_recursion` is now proven on two recursion copies, and 100 on two tile copies,
+  under the top's rules, which are proven on `yapok_mscg`; the tile proofs start from zeros, not
+  from every state a reset leaves (`runs/mutant_survivors.rst`).
+- `signoff run --release`, the release layout's picture, and the integration notes and release note
+  from the release figures are not yet done.
