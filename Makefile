@@ -35,7 +35,7 @@ ci:
 .PHONY: signoff signoff-tile signoff-top
 signoff:
 	$(MAKE) -k signoff-tile signoff-top check-scan-tile check-scan-top check-reset \
-	  check-layout-tile check-layout-top check-drop check-clocks check-flat check-gate-enables handoff
+	  check-layout-tile check-layout-top check-drop check-clocks check-flat check-flat-slew check-gate-enables handoff
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which the record check of
 # later runs compares with

@@ -66,3 +66,4 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # routing and final reports
 export SKIP_REPORT_METRICS = 1
+export TILE_INPUT_MAX_TRANSITION = 300
