@@ -7,4 +7,5 @@ Yapok-MSCG
    specification
    interface
    integration
+   release_1_0
    design_review

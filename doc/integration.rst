@@ -6,20 +6,20 @@ engine, which drives its west ports on ``core_clk``, and is joined to the networ
 its north ports on ``fab_clk``. The 12 tiles (``mscg_tile``) and the 24 ``fakeregfile_128x64``
 macros are placed inside it. The behaviour at the ports is specified in the interface chapter.
 
-The block is not signed off. The views and figures below come from the best routed databases, the
-tile layout of commit 8c8b892 and the top layout of commit 071e27e, and the release run will
-replace them.
+The views and figures below are those of release 1.0, the layout that ``make signoff`` built from a
+clean clone of commit 01ae4a1 (the release run, 06:55 to 11:51 UTC on 2026-12-24), on which both
+levels give ``SIGNOFF PASS``. The release note lists what stays open.
 
 Run figures
 -----------
 
 Every figure that the layout sets is kept in the table below, so that a new run changes this table
-only. The top sign-off run is ``signoff run`` on the top layout of 071e27e, started at 04:47 UTC on
-2026-12-23, and the tile sign-off run is that on the tile layout of 8c8b892, started at 03:54 UTC.
-The flat clock runs are the project's clock tree script on the netlists and parasitics of both
-sign-off runs, by ``make check-clocks`` at the slow corner and with the same inputs at the fast
-corner. The scan run is ``make check-scan-top`` on the top layout of 071e27e, and the hand-off run is
-``make handoff`` on the same databases.
+only. "Sign-off" is the release run's ``signoff run`` of the level named. "Flat clock runs" are the
+project's clock tree script on the netlists and parasitics of both sign-off runs, linked flat, one
+session a corner: ``make clock-figures``, with the flat scripts of commit 1922eec, on the release
+run's outputs at 14:43 UTC on 2026-12-24. Its slow corner equals ``make check-clocks`` of the
+release run. "Scan run" is ``make check-scan-top`` and "hand-off" is ``make handoff``, both inside
+the release run.
 
 Corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V) and fast (FF). Figures that rest on the
 typical-only ``fakeregfile_128x64`` model are marked as estimates.
@@ -31,47 +31,59 @@ typical-only ``fakeregfile_128x64`` model are marked as estimates.
    * - Figure
      - Value
      - Run
-   * - ``core_clk`` mean arrival at the port registers
-     - slow 634.9 ps, typical 503.5 ps, fast 430.0 ps
+   * - ``core_clk`` reference arrival of the port budgets (mean of the port registers)
+     - slow 494.9 ps, typical 393.0 ps, fast 341.3 ps
      - top sign-off
-   * - ``fab_clk`` mean arrival at the port registers
-     - slow 271.7 ps, typical 215.4 ps, fast 183.5 ps
+   * - ``fab_clk`` reference arrival of the port budgets
+     - slow 246.8 ps, typical 197.2 ps, fast 172.4 ps
      - top sign-off
-   * - largest distance of a port register from that mean
-     - ``core_clk`` 52.9, 42.4, 39.1 ps, ``fab_clk`` 31.7, 30.7, 30.8 ps (slow, typical, fast)
+   * - largest distance of a func-mode port register from that arrival
+     - ``core_clk`` 12.7, 12.4, 11.8 ps, ``fab_clk`` 17.7, 18.9, 20.0 ps (slow, typical, fast)
      - top sign-off
    * - ``core_clk`` insertion delay, latest register of tiles and top
-     - slow 762.5 ps, fast 531.1 ps, typical not measured
+     - slow 562.5 ps, typical 445.9 ps, fast 387.5 ps
+     - flat clock runs
+   * - ``core_clk`` registers, earliest to latest
+     - slow 502.6 to 562.5 ps, typical 395.7 to 445.9 ps, fast 336.8 to 387.5 ps
      - flat clock runs
    * - ``core_clk`` skew across tiles and top
-     - slow 153.9 ps, fast 122.9 ps
+     - slow 59.8 ps, typical 50.2 ps, fast 50.7 ps
      - flat clock runs
-   * - ``fab_clk`` insertion delay
-     - slow 331.0 ps, fast 234.2 ps, typical not measured
+   * - ``fab_clk`` registers, earliest to latest
+     - slow 244.6 to 286.1 ps, typical 193.1 to 233.5 ps, fast 166.4 to 207.7 ps
      - flat clock runs
-   * - clock tree path of the Liberty views, rising edge, minimum to maximum
-     - ``core_clk`` slow 408.4 to 700.3 ps, typical 339.0 to 569.3 ps, fast 299.4 to 495.4 ps.
-       ``fab_clk`` slow 82.3 to 299.2 ps, typical 63.6 to 245.4 ps, fast 53.9 to 215.8 ps
+   * - clock pins of the FIFO macros
+     - ``core_clk`` slow 220.4 to 471.1 ps, typical 174.6 to 389.7 ps, fast 151.5 to 348.0 ps;
+       ``fab_clk`` slow 90.9 to 225.0 ps, typical 67.9 to 188.1 ps, fast 55.9 to 168.7 ps
+     - flat clock runs
+   * - clock tree path of the top's Liberty views, rising edge, minimum to maximum
+     - ``core_clk`` slow 178.8 to 509.6 ps, typical 145.2 to 407.6 ps, fast 128.5 to 356.9 ps.
+       ``fab_clk`` slow 78.1 to 253.2 ps, typical 65.2 to 210.0 ps, fast 57.5 to 189.2 ps
      - hand-off
    * - worst setup slack in func mode
-     - slow -105.5 ps (``status_ready``), typical +3.8 ps, fast +60.5 ps
+     - slow +2.7 ps (``fab_out_tready[1]`` to the skid register of outbound FIFO 1), typical
+       +100.2 ps, fast +143.5 ps
+     - top sign-off
+   * - worst hold slack in func mode
+     - slow +4.9 ps, typical +12.8 ps, fast +2.1 ps; at the ``ingress_data`` registers +32.0,
+       +25.5 and +17.0 ps
      - top sign-off
    * - static drop, tile
-     - VDD 0.40%, VSS 0.38%
+     - VDD 0.396%, VSS 0.379%
      - tile sign-off
    * - static drop, top (estimate)
-     - VDD 2.54%, VSS 3.24%
+     - VDD 1.669%, VSS 1.631%
      - top sign-off
    * - static drop, tile and top added (estimate)
-     - VDD 2.94%, VSS 3.62%
-     - ``make check-drop`` on both sign-off runs
+     - VDD 2.065%, VSS 2.010%
+     - ``make check-drop`` in the release run
    * - power on the workload, typical corner (estimate)
-     - 435.7 mW, of which the tiles take 182.8 mW (15.23 mW each), the FIFO macros 199.5 mW and the
-       top's own cells 53.4 mW
+     - 449.7 mW, of which the tiles take 182.8 mW (15.23 mW each), the FIFO macros 199.5 mW and the
+       top's own cells 67.4 mW
      - top sign-off
    * - scan chain lengths
-     - 1,214 flops in each of chains 0 to 23, and 2,655, 2,654, 2,099 and 2,098 flops in chains 24
-       to 27, so 34,445 flops on ``core_clk`` and 4,197 on ``fab_clk``
+     - 1,214 flops in each of chains 0 to 23, and 2,671, 2,671, 2,099 and 2,098 flops in chains 24
+       to 27, so 34,478 flops on ``core_clk`` and 4,197 on ``fab_clk``
      - scan run
 
 Clocks
@@ -107,14 +119,21 @@ asynchronous, and every crossing between them lies inside the block.
      -
 
 Insertion delay counts from the clock port to the latest register, with the port's driver and the
-5% late derate. The built ``core_clk`` tree misses both of its limits at the slow corner, while
-``fab_clk`` meets its limit (see Run figures).
+5% late derate. At the slow corner the built ``core_clk`` tree reaches 562.5 ps, under its limit of
+595 ps and 42.5 ps over the plan's 520 ps, with 59.8 ps of skew, and ``fab_clk`` reaches 286.1 ps
+(see Run figures).
 
-The port budgets count from the mean clock arrival at the block's port registers. The kernel
-engine's registers on the west streams must therefore be clocked at the mean ``core_clk`` arrival of
-the run figures, and the fabric port's registers at the mean ``fab_clk`` arrival, at every corner. A
-chip tree builder that reads the Liberty views sees the block's clock pins with the clock tree paths
-of the run figures, which are taken without the port's driver and derate.
+The port budgets count from the mean clock arrival at the block's port registers, which sign-off
+takes at each corner. The kernel engine's registers on the west streams must therefore be clocked
+at the ``core_clk`` reference arrival of the run figures, and the fabric port's registers at the
+``fab_clk`` reference arrival, at every corner. The constraints name one register's clock pin as
+the reference for each clock: ``u_fifo_out_8/u_sync_read_pointer/q[0]`` for ``core_clk`` and
+``u_fifo_out_5/remaining_one`` for ``fab_clk`` in the hand-off SDC.
+
+A chip tree builder that reads the top's Liberty views sees the block's clock pins with the clock
+tree paths of the run figures. They are taken without the port's driver and derate, and their
+minimum is set by the FIFO macros, whose clock pins the tree reaches first. The registers, which the
+neighbours' registers are balanced to, lie at the flat figures.
 
 Port timing
 -----------
@@ -183,14 +202,13 @@ of their group.
      - as in func
      - kernel engine, fabric port
 
-In the latest top sign-off run, ``status_ready`` misses its 400 ps budget by 105.5 ps at the slow
-corner, on its path to the clock-gate enables of the status unit. In the present RTL
-``status_ready`` reaches only the registers of the status port, and the next layout's run will
-measure that path again. The reset ports are asserted
+In the release run every port path meets its budget at every corner. The tightest is
+``fab_out_tready``, whose path to the skid registers of the outbound FIFOs has 2.7 ps of setup slack
+at the slow corner, so the fabric port must keep to its 450 ps. The reset ports are asserted
 asynchronously and released through synchronizers, so their paths inside the block are bounded by
 909 ps from the port and have no hold check.
 
-The west pins lie at the height of the spine. From south to north they are the status group
+In the release run's LEF the west pins lie at the height of the spine. From south to north they are the status group
 (y = 116.2 to 132.1 um), ``core_clk``, ``core_rst_n``, ``scan_en`` and ``scan_mode`` (133.0 to
 134.5 um), and the ingress group (135.4 to 151.3 um). The scan ports of each tile row lie beside the
 row's lower half, and those of the top's own chains beside the logic row, over y = 5.3 to 277.4 um.
@@ -271,27 +289,32 @@ which the top's grid joins.
 Of the 3% static drop allowed on each rail, 0.5% is the tile's and 2.5% the top's, because the drops
 of the two levels add. The drops of the run figures were computed on the workload's power at the
 typical corner and 0.7 V, with every M9 strap held at the supply along its whole length. Each
-``fakeregfile_128x64`` counts with 8.3 mW, its typical Liberty power on the workload (5.8 mW) and
-the plan's 2.5 mW added. The top misses its share on both rails and the sum misses 3% on ``VSS``.
-The figures hold only when the chip's grid feeds every strap. The plan computes the top's drop from
-feed points along the straps under each bump of the chip's bump map, which has not been given, so
-the figures will change with the real feed.
+``fakeregfile_128x64`` counts with about 8.3 mW, its typical Liberty power on the workload and the
+plan's 2.5 mW added. Both levels meet their shares, and the sum is 2.065% on ``VDD`` and 2.010% on
+``VSS``. The worst ``VDD`` drop of the top lies at the north-east FIFO macro
+(``g_shift_11.u_fifo_out_11``) and the worst ``VSS`` drop at a ``fab_clk`` clock buffer in the
+north-west. The figures hold only when the chip's grid feeds every strap. The plan computes the
+top's drop from feed points along the straps under each bump of the chip's bump map, which has not
+been given, so the figures will change with the real feed.
 
-The power of the run figures comes from the testbench's sustained workload, with every tile counted
-at the power of its own sign-off run. The FIFO macros' share rests on the typical-only model, so the
-total is an estimate.
+The power of the run figures comes from the testbench's sustained workload (5,064 ns, 2,277 nJ), with
+every tile counted at the power of its own sign-off run. Clock power is 32.4 mW of it and leakage
+3.3 mW. The FIFO macros' share rests on the typical-only model, so the total is an estimate.
 
 Test
 ----
 
 The block has full scan with 28 chains, each in one clock domain, so no lockup latch is needed.
 Chain ``2t + c`` is chain ``c`` of tile ``t``. Chains 24 and 25 hold the top's ``core_clk``
-registers and chains 26 and 27 its ``fab_clk`` registers. The chain lengths are in the run figures.
+registers and chains 26 and 27 its ``fab_clk`` registers. The chain lengths are in the run figures:
+38,675 scan flops in all, and a full load takes 2,671 shift cycles, the longest chain. Chains 24 to
+26 invert between ``scan_in`` and ``scan_out`` and the others do not, because the scan flop of the
+kit has only an inverted output. ``make check-scan-top`` shifted every chain of the release netlist
+(44,083 shift cycles in all), and every chain passed with the length and sense given here.
 
 In shift mode both clocks run at 10 ns (100 MHz), and ``scan_en`` and ``scan_mode`` are held at 1.
 ``scan_in`` is launched and ``scan_out`` sampled with the 4,000 ps budgets of the port timing table.
-A full load takes as many shift cycles as the longest chain has flops. In func mode both scan
-controls are 0.
+In func mode both scan controls are 0.
 
 Every clock gate takes ``scan_en`` on its test-enable pin, so each gated clock runs while
 ``scan_en`` is 1. When ``scan_mode`` is 1, each reset synchronizer passes its reset port straight
@@ -302,8 +325,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final databases of both
-levels, in about 4 minutes on 4 threads. ``manifest.txt`` lists every file with its size and
-SHA-256 sum and the commit of the checkout that wrote it.
+levels. ``manifest.txt`` lists every file with its size and SHA-256 sum and the commit of the
+checkout that wrote it. The release run wrote the folder at its end, and its manifest names commit
+01ae4a1 and 22 files. The folder was read through after the run: the top's GDS holds 12 instances
+of ``mscg_tile`` with the tile's full layout and 24 empty ``fakeregfile_128x64`` cells, the two
+netlists hold one module each, the three SPEF files of each level differ only in their date line,
+and the pin positions of the top's LEF are those given under Port timing.
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +344,10 @@ SHA-256 sum and the commit of the checkout that wrote it.
        layout, which the kit does not have, so the chip merges the macro's own layout.
      - final databases
    * - ``yapok_mscg.lef``
-     - abstract (``write_abstract_lef``), with the signal pins on the north and west edges, the
-       supply pins on M9, and M1 to M9 blocked over the whole block
+     - abstract (``write_abstract_lef``), 378.216 x 312.93 um, with the signal pins on the north and
+       west edges and the supply pins on M9. M1 to M9 are blocked from x = 0 to 377.136 um and
+       y = 0.901 to 312.93 um, which leaves the outer 1.08 um on the east and 0.9 um on the south
+       open. The top's GDS has no shape in those strips but the outline on layer 235.
      - top's final database
    * - ``mscg_tile.lef``
      - the tile's abstract, as the top was built with it
@@ -329,10 +358,12 @@ SHA-256 sum and the commit of the checkout that wrote it.
      - final databases
    * - ``yapok_mscg_CORNER.lib``
      - timing model of the top at the slow, fast and typical corners, for timing the chip with the
-       block as one cell (estimate)
+       block as one cell (estimate). Its ``area`` (59,286 um2) is the area of the placed
+       instances, not the outline, which the LEF gives.
      - the tile's view of the same corner, and the macro's typical Liberty at every corner
    * - ``mscg_tile_CORNER.lib``
-     - timing model of the tile at each corner, as the top was timed with it
+     - timing model of the tile at each corner, as the top was timed with it. In this release its
+       input pins carry no transition limit (see the release note).
      - tile's final database
    * - ``yapok_mscg_CORNER.spef``, ``mscg_tile_CORNER.spef``
      - parasitics of each level's own nets, for timing the chip with the netlists. The tile's file

@@ -62,7 +62,21 @@ Sign-off
 
 The tile's lock is not applicable because its sign-off ran before the clone could see the locked
 limits; the top's lock passed. ``record`` wrote ``runs/signoff.csv`` in this run.
-``signoff run --release`` has not been run on either level.
+
+``signoff run --release`` then ran on each level of the same build, from the same clone, with its
+own output folder (from 14:33 UTC, the tile on four threads in 20 min 24 s and the top on eight in
+41 min 34 s, beside other runs):
+
+.. code-block:: text
+
+    SIGNOFF PASS mscg_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS yapok_mscg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal the release run's: the tile's setup +15.8 ps and hold +8.3 ps, and the top's setup +2.7 ps, hold +2.1 ps,
+power 449.65 mW, 47,405 timed endpoints and the same mutant draws (tile 26 of 30 and 19 of 20, top
+29 of 30 and 16 of 20).
+Under ``--release`` the lock and the record check, which compares the figures with
+``runs/signoff.csv``, pass on both levels.
 
 Hold at the ingress port registers
 ----------------------------------
@@ -143,7 +157,46 @@ sign-off judges the slew that a top net brings into a tile. The broadcast nets f
 column of four tiles reach the tiles' input hold buffers with up to 1,186 ps at SS
 (``u_tile_9/hold2326/A``, on ``bcast_valid``), and 269 such pins at SS and 199 at FF are over the
 320 ps limit. The fix is a limit on the view's input pins, or on the tile pins in the top's
-constraints, so that the repair at global route drives these nets. It was not built.
+constraints, so that the repair at global route drives these nets. It is not in the release.
 
-The layout picture in ``runs/`` is still that of the fourth layout, and ``make handoff`` ran inside
-the release run, but its folder was not inspected here.
+Commit 31915dc writes the tile's views with a 300 ps limit on every data input pin. With that slow
+view, OpenSTA on the release layout's top netlist and parasitics finds 296 tile pins over the
+limit, so the limit makes these nets visible to the top's repair and to sign-off. No layout has
+been finished with it.
+
+Hand-off and figures
+--------------------
+
+``make handoff`` wrote ``build/handoff`` at the end of the run; its manifest names commit 01ae4a1
+and 22 files. The folder was read through afterwards. The top's GDS holds 12 instances of
+``mscg_tile`` with the tile's full layout and 24 empty ``fakeregfile_128x64`` cells, and nothing
+but the outline layer in the strips that the top's LEF leaves unblocked (1.08 um on the east, 0.9
+um on the south). Each netlist holds one module. The three SPEF files of a level differ only in
+their date line. The top's Liberty gives ``area`` 59,286 um2, the placed instances' area, not the
+outline. The hand-off SDC names ``u_fifo_out_8/u_sync_read_pointer/q[0]`` and
+``u_fifo_out_5/remaining_one`` as the reference registers of ``core_clk`` and ``fab_clk``.
+
+``make clock-figures`` on the run's sign-off outputs (flat scripts of commit 1922eec, from 14:43 UTC)
+gave the clock figures of the integration notes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` registers
+     - ``core_clk`` skew
+     - ``fab_clk`` registers
+   * - slow
+     - 502.6 to 562.5 ps
+     - 59.8 ps
+     - 244.6 to 286.1 ps
+   * - typical
+     - 395.7 to 445.9 ps
+     - 50.2 ps
+     - 193.1 to 233.5 ps
+   * - fast
+     - 336.8 to 387.5 ps
+     - 50.7 ps
+     - 166.4 to 207.7 ps
+
+``make layout-picture`` on the run's GDS wrote ``runs/top_route.png``.
