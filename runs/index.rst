@@ -129,6 +129,16 @@ extraction. Hold, overflow and DRC are given once the run reaches the stage that
      - 0
      - 0
      - 7,927 (top's own cells)
+   * - :doc:`top_route_5`
+     - 31915dc, 7f0e37d (global route)
+     - ``yapok_mscg``
+     - global route (detailed route not finished)
+     - +6.9 (flow estimate)
+     - 0
+     - +10.0 (flow estimate)
+     - 0 (26 with the flow of 31915dc)
+     - not run
+     - not run
 
 The surviving mutants of the FMA units, and the test that now catches the top's anticipator
 mutant, are recorded in :doc:`mutant_survivors`, which has no layout figures.

@@ -19,7 +19,7 @@ The design is therefore signed off by the sign-off command, but it is not clean:
 `make check-flat-slew`, written after the run, finds 269 pins over the 320 ps transition limit
 inside the tiles at SS, at inputs driven by the top's broadcast nets, because the tile's timing
 view sets no limit on its input pins (`signoff/pending`). The flow at the head of `main` differs
-from the release in two fixes that no finished layout has yet (see Open items).
+from the release in three fixes that no finished layout has yet (see Open items).
 
 ## Targets and results
 
@@ -123,11 +123,13 @@ with the targets in `flow/tile.mk` and `flow/top.mk`.
   320 ps at SS and 199 at FF in the release layout (worst 1,186 ps at `u_tile_9/hold2326/A` on
   `bcast_valid`). The tile's timing view sets no transition limit on its input pins, so the top's
   repair and sign-off do not see them (`runs/release_1_0.rst`). Commit 31915dc writes the views
-  with a 300 ps limit on every data input; with it, OpenSTA finds 296 tile pins over that limit on
-  the release layout's top netlist. No layout has been finished with it yet.
+  with a 300 ps limit on every data input. A top built with it (`runs/top_route_5.rst`) needed
+  7f0e37d, more horizontal tracks in the channels, to route globally with no overflow, and then
+  read setup +6.9 ps, hold +10.0 ps and no slew violation at global route, with the tiles' inputs
+  at 173 ps at worst on the estimate (212 pins over 300 ps on the release's global route). Its
+  detailed routing has not finished, so the check has not yet passed on any layout.
 - Setup at the top is +2.7 ps. The release flow repaired the port registers with no setup
-  uncertainty on their clock pins; commit 8f16f9f mends that and no layout has been finished with
-  it yet.
+  uncertainty on their clock pins; commit 8f16f9f mends that, and the route above is the first with it.
 - `core_clk` insertion delay is 562.5 ps at SS, within the 595 ps limit and over the plan's 520 ps.
 - Tile mutants 12 and 100 are proven equivalent under the top's rules, which are proven on
   `yapok_mscg`, but the tile proofs start from zeros, not from every state a reset leaves
