@@ -64,17 +64,21 @@ What was run
   ``check-reset``, ``check-layout-tile``, ``check-layout-top``, ``check-drop``, ``check-clocks``,
   ``check-flat`` and ``check-gate-enables``, and ``make handoff`` wrote the hand-off folder.
 * ``signoff run --release`` on each level of the same build, from 14:33 UTC on 2026-12-24, each with
-  its own output folder, with the same figures as the release run:
-  ``SIGNOFF PASS mscg_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`` (20 min 24 s on four threads) and
-  ``SIGNOFF PASS yapok_mscg: 30 passed; not applicable: frozen, antenna, rebuilt, faults`` (41 min 34 s on eight threads).
+  its own output folder, with the same figures as the release run: ``SIGNOFF PASS mscg_tile: 28
+  passed`` (20 min 24 s on four threads) and ``SIGNOFF PASS yapok_mscg: 30 passed`` (41 min 34 s on
+  eight threads). Not applicable on both: frozen, antenna, rebuilt and faults, and on the tile
+  also macros and levels.
 * ``make check-flat-slew`` on the release run's sign-off netlists and parasitics: fail, 269 pins
   over 320 ps at the slow corner and 199 at the fast corner.
 * ``make clock-figures`` on the release run's sign-off outputs, with the scripts of commit 1922eec,
   for the insertion delay at the typical and fast corners in the integration notes.
 * ``make layout-picture`` on the release run's GDS, which wrote ``runs/top_route.png``.
-* ``make prove-mutants`` at commit 9db3aa7, whose RTL is the release's (522 s): the tile's surviving mutants 2, 18, 25, 12 and
-  100 are equivalent, 12 and 100 under the top's rules, which are proven on ``yapok_mscg``.
-* CI, ``bash .ci/run``: 13 of 13 steps on a clean clone of d747189 at six threads (21 min 8 s).
+* ``make prove-mutants`` at commit 9db3aa7, whose RTL is the release's (522 s): the tile's
+  surviving mutants 2, 18, 25, 12 and 100 are equivalent, 12 and 100 under the top's rules, which
+  are proven on ``yapok_mscg``.
+* CI, ``bash .ci/run``: 13 of 13 steps on clean clones of later commits at six threads, d747189
+  in 21 min 8 s and af436ed in 22 min 37 s, each beside a layout run on eight threads. The release
+  commit's RTL, constraints and CI steps are theirs.
 
 What was not run
 ----------------
@@ -96,7 +100,8 @@ Open items
   ``u_tile_9/hold2326/A`` on ``bcast_valid``, on the broadcast nets from the spine to a column of
   four tiles. The tile's timing view sets no transition limit on its input pins, so neither the
   top's repair nor sign-off sees them. Commit 31915dc gives the view a 300 ps limit on every data
-  input; it is not part of this release.
+  input; it is not part of this release, and the first top built with it has reached global
+  routing only (``runs/top_route_5.rst``).
 * Setup margin at the top is 2.7 ps at the slow corner, on ``fab_out_tready``. The release flow
   repaired the port registers without the setup uncertainty on their clock pins; commit 8f16f9f
   mends that and is not part of this release.

@@ -101,8 +101,9 @@ last line is `N passed, N failed`. On a clean clone of a1a98fc with `CI_THREADS=
 steps in 13 minutes (768 s), against 38 minutes for 51207cd with every step in sequence and the top
 placed (`runs/ci_time.rst`); on a clean clone of 227cd2a with `CI_THREADS=6`, beside a layout run on
 eight threads, it passed all 13 in 23 minutes, on a clean clone of 19a55f8 with `CI_THREADS=8`
-in 13 min 25 s, and on a clean clone of c788bd5 with `CI_THREADS=6`, beside a sign-off run on
-eight threads, in 23 min 28 s.
+in 13 min 25 s, on a clean clone of c788bd5 with `CI_THREADS=6`, beside a sign-off run on
+eight threads, in 23 min 28 s, and on a clean clone of af436ed with `CI_THREADS=6`, beside a
+detailed route on eight threads, in 22 min 37 s.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs `signoff run` on each level
 and then the project's own checks on the final netlists. The release run took 4 h 56 min on eight
