@@ -100,8 +100,8 @@ Open items
   ``u_tile_9/hold2326/A`` on ``bcast_valid``, on the broadcast nets from the spine to a column of
   four tiles. The tile's timing view sets no transition limit on its input pins, so neither the
   top's repair nor sign-off sees them. Commit 31915dc gives the view a 300 ps limit on every data
-  input; it is not part of this release, and the first top built with it has reached global
-  routing only (``runs/top_route_5.rst``).
+  input; it is not part of this release, and the first top built with it has been routed but
+  not signed off (``runs/top_route_5.rst``).
 * Setup margin at the top is 2.7 ps at the slow corner, on ``fab_out_tready``. The release flow
   repaired the port registers without the setup uncertainty on their clock pins; commit 8f16f9f
   mends that and is not part of this release.

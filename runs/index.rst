@@ -132,12 +132,12 @@ extraction. Hold, overflow and DRC are given once the run reaches the stage that
    * - :doc:`top_route_5`
      - 31915dc, 7f0e37d (global route)
      - ``yapok_mscg``
-     - global route (detailed route not finished)
-     - +6.9 (flow estimate)
+     - post-route stage (sign-off not run)
+     - +15.0 (flow's extraction, after the ECO; +6.9 at global route)
      - 0
-     - +10.0 (flow estimate)
+     - +4.4 (flow's extraction, SS)
      - 0 (26 with the flow of 31915dc)
-     - not run
+     - 0 (router)
      - not run
 
 The surviving mutants of the FMA units, and the test that now catches the top's anticipator

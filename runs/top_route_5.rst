@@ -1,5 +1,5 @@
-Fifth top layout, to global routing: transition limit on the tile's inputs
-==========================================================================
+Fifth top layout, to the post-route stage: transition limit on the tile's inputs
+================================================================================
 
 This run takes the top through the flow that follows release 1.0, to find whether the three fixes
 made since then close the release's open items: the setup uncertainty on the port registers' clock
@@ -64,12 +64,41 @@ the worst is 173.3 ps (``u_tile_7/bcast_data[20]``), and no pin is over 300 ps. 
 the release run's global-route database finds 212 of the 1,704 pins over 300 ps (worst 689.5 ps,
 ``g_shift_11.u_tile_11/bcast_cmd_data[8]``). The release layout's extracted worst was 1,186 ps.
 
+Detailed route and post-route stage
+-----------------------------------
+
+Detailed routing ran from 17:40 UTC on eight threads and ended clean in 2 h 12 min 13 s, after
+23,449, 3,703, 2,541, 140, 13, 7, 5 and 0 violations (the release run: 23,197 to 0 in 2 h 11 min
+7 s). The post-route stage (``top_eco_extract.tcl``, ``top_eco.tcl``) read the flow's own
+extraction at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup
+     - Hold
+     - Slew
+   * - before the ECO
+     - +1.1 ps
+     - +4.4 ps
+     - 1 pin over: ``u_fifo_in_7/pair_data[52]$_DFF_P_/D``, 361.5 ps
+   * - after 15 LVT-to-SLVT swaps for setup and one for slew
+     - +15.0 ps
+     - +4.4 ps
+     - the same pin still over
+
+The slew swap, ``hold23460`` from ``BUFx6f`` LVT to SLVT, did not clear that pin, so the layout
+goes to sign-off with one slew miss in the top's own logic, on a hold buffer chain into an inbound
+FIFO's pair register.
+
 Open
 ----
 
-Detailed routing started at 17:40 UTC on eight threads (8,837 violations half-way through its
-first pass). The post-route stage, the final report, sign-off and the flat checks of this layout
-have not run, so whether ``make check-flat-slew`` passes on it is not known. The first attempt's
-overflow says that the upper channel's junction is near its capacity at the present placement;
-the third attempt leaves the tiles' areas untouched and gives the channels more of their tracks,
-which detailed routing must then find.
+The final report was running when this record was written. Sign-off of this layout, ``make
+check-flat`` and ``make check-flat-slew`` have not run, so whether the tiles' inputs are within
+320 ps once extracted is not yet known, and the slew miss at ``u_fifo_in_7/pair_data[52]`` needs an
+ECO of its own (a buffer or a larger driver on that chain). The first attempt's overflow says that
+the upper channel's junction is near its capacity at the present placement; the third attempt
+leaves the tiles' areas untouched and gives the channels more of their tracks, which detailed
+routing found.

@@ -127,8 +127,11 @@ with the targets in `flow/tile.mk` and `flow/top.mk`.
   with a 300 ps limit on every data input. A top built with it (`runs/top_route_5.rst`) needed
   7f0e37d, more horizontal tracks in the channels, to route globally with no overflow, and then
   read setup +6.9 ps, hold +10.0 ps and no slew violation at global route, with the tiles' inputs
-  at 173 ps at worst on the estimate (212 pins over 300 ps on the release's global route). Its
-  detailed routing has not finished, so the check has not yet passed on any layout.
+  at 173 ps at worst on the estimate (212 pins over 300 ps on the release's global route). It
+  routed clean, and its post-route stage read setup +15.0 ps and hold +4.4 ps on the flow's
+  extraction, with one slew miss in the top's own logic (361.5 ps at
+  `u_fifo_in_7/pair_data[52]`). It has not been signed off, so the check has not yet passed on
+  any layout.
 - Setup at the top is +2.7 ps. The release flow repaired the port registers with no setup
   uncertainty on their clock pins; commit 8f16f9f mends that, and the route above is the first with it.
 - `core_clk` insertion delay is 562.5 ps at SS, within the 595 ps limit and over the plan's 520 ps.
