@@ -132,10 +132,10 @@ extraction. Hold, overflow and DRC are given once the run reaches the stage that
    * - :doc:`top_route_5`
      - 31915dc, 7f0e37d (global route)
      - ``yapok_mscg``
-     - post-route stage (sign-off not run)
-     - +15.0 (flow's extraction, after the ECO; +6.9 at global route)
+     - partial sign-off (parasitics, electrical, slack)
+     - +15.1 (+6.9 at global route)
      - 0
-     - +4.4 (flow's extraction, SS)
+     - +4.4 (SS)
      - 0 (26 with the flow of 31915dc)
      - 0 (router)
      - not run

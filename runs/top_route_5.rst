@@ -92,13 +92,41 @@ The slew swap, ``hold23460`` from ``BUFx6f`` LVT to SLVT, did not clear that pin
 goes to sign-off with one slew miss in the top's own logic, on a hold buffer chain into an inbound
 FIFO's pair register.
 
+Partial sign-off and flat transition check
+------------------------------------------
+
+``signoff run signoff/yapok_mscg.toml --only parasitics,electrical,slack -j 8`` on the final
+database, with its own output folder, from 19:59 UTC (2 min 9 s), is no sign-off:
+
+.. code-block:: text
+
+    FAIL  electrical   7 of 13 items passed, 125 s
+            fail slew/func/SS: 1 pins over; worst u_fifo_in_7/pair_data[52]$_DFF_P_/D 0.3615 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 127 s
+    PASS  slack        42 of 42 items passed, 128 s
+    figures: period_ns=1 setup_slack_ns=0.015097 hold_slack_ns=0.004351
+
+Sign-off now judges the tiles' input pins against the view's 300 ps, and none is over. ``make
+check-flat-slew`` on those netlists and parasitics, with the tile's sign-off outputs, finds 2 pins
+over 320 ps at the slow corner and 1 at the fast corner, none inside a tile (269 and 199 on the
+release layout):
+
+.. code-block:: text
+
+    u_fifo_in_7/pair_data[52]$_DFF_P_/D   320.0  361.5  -41.5 (VIOLATED)
+    u_fifo_out_1/write_data[29]$_DFF_P_/D  320.0  326.0   -6.0 (VIOLATED)
+    flat slew yapok_mscg slow: 2 pins over their transition limit, FAIL
+    u_fifo_in_7/pair_data[52]$_DFF_P_/D   320.0  344.4  -24.4 (VIOLATED)
+    flat slew yapok_mscg fast: 1 pins over their transition limit, FAIL
+
+Sign-off, which times the tiles by their views, does not report the second slow-corner pin; why the
+two timings differ there was not looked into.
+
 Open
 ----
 
-The final report was running when this record was written. Sign-off of this layout, ``make
-check-flat`` and ``make check-flat-slew`` have not run, so whether the tiles' inputs are within
-320 ps once extracted is not yet known, and the slew miss at ``u_fifo_in_7/pair_data[52]`` needs an
-ECO of its own (a buffer or a larger driver on that chain). The first attempt's overflow says that
-the upper channel's junction is near its capacity at the present placement; the third attempt
-leaves the tiles' areas untouched and gives the channels more of their tracks, which detailed
-routing found.
+The full sign-off of this layout and ``make check-flat`` have not run. Both slew misses need an ECO
+of their own on the routed database (a buffer or a larger driver on each chain). The first
+attempt's overflow says that the upper channel's junction is near its capacity at the present
+placement; the third attempt leaves the tiles' areas untouched and gives the channels more of their
+tracks, which detailed routing found.

@@ -130,8 +130,10 @@ with the targets in `flow/tile.mk` and `flow/top.mk`.
   at 173 ps at worst on the estimate (212 pins over 300 ps on the release's global route). It
   routed clean, and its post-route stage read setup +15.0 ps and hold +4.4 ps on the flow's
   extraction, with one slew miss in the top's own logic (361.5 ps at
-  `u_fifo_in_7/pair_data[52]`). It has not been signed off, so the check has not yet passed on
-  any layout.
+  `u_fifo_in_7/pair_data[52]`). On it, `make check-flat-slew` finds no tile pin over the limit
+  and 2 pins of the top's own logic at SS (361.5 and 326.0 ps) and 1 at FF, and a partial
+  sign-off (parasitics, electrical, slack) reads setup +15.1 ps, hold +4.4 ps and that one slew
+  miss. It has not been signed off in full, and both misses need an ECO.
 - Setup at the top is +2.7 ps. The release flow repaired the port registers with no setup
   uncertainty on their clock pins; commit 8f16f9f mends that, and the route above is the first with it.
 - `core_clk` insertion delay is 562.5 ps at SS, within the 595 ps limit and over the plan's 520 ps.
