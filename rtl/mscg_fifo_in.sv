@@ -197,9 +197,10 @@ module mscg_fifo_in
   end
 
   // fabric side clear handshake
-  // the port closes as soon as the core side is in reset or clear, and it opens again only
-  // after a full handshake. a settle state covers the request falling a cycle before the
-  // core side's clear flag, since the two cross through separate synchronizer flops.
+  // the port closes when the core reset or the core side's clear flag has crossed its
+  // synchronizer, and it opens again only after a full handshake. a settle state covers the
+  // request falling a cycle before the core side's clear flag, since the two cross through
+  // separate synchronizer flops.
   typedef enum logic [1:0] {
     FABRIC_PARKED,
     FABRIC_RUN,
@@ -294,9 +295,20 @@ module mscg_fifo_in
   assign accepted = in_valid_q & ready_q;
 
   // discard after a core reset alone
+  // a packet is open after a word without the last flag is accepted, and also when the port
+  // leaves RUN with a word on offer and not accepted, since the fabric cannot withdraw it.
+  logic run_exit;
   logic packet_open;
   logic discard;
   logic write_enable;
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      run_exit <= 1'b0;
+    end else begin
+      run_exit <= fabric_run & (fabric_state_next != FABRIC_RUN);
+    end
+  end
 
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
@@ -305,6 +317,8 @@ module mscg_fifo_in
     end else begin
       if (accepted) begin
         packet_open <= ~in_last_q;
+      end else if (run_exit && in_valid_q) begin
+        packet_open <= 1'b1;
       end
       if (fabric_start) begin
         discard <= packet_open;

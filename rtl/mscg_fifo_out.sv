@@ -138,8 +138,11 @@ module mscg_fifo_out
 
   assign write_enable = write_valid & load_q & ~clear_q & ~core_clear;
 
+  // the pointers restart from the clear flag alone, one core_clk cycle after a core reset sets
+  // it, so the core reset and the clear flag reach the fabric side through their synchronizers
+  // before the reset pointer does, and the fabric side has left RUN when it sees the pointer fall.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || core_clear) begin
+    if (core_clear) begin
       write_pointer <= '0;
       write_gray <= '0;
       read_count <= '0;

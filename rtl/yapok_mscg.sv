@@ -48,12 +48,12 @@ module yapok_mscg
     .rst_sync_n (fab_reset_n)
   );
 
-  // the fabric sides close their ports on the first fab_clk edge of a core reset
-  mscg_reset_sync u_core_reset_fab_sync (
-    .clk        (fab_clk),
-    .rst_n      (core_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (core_reset_fab_n)
+  // the fabric sides see the core reset through a 2-flop synchronizer, as the core side sees the
+  // fabric reset
+  mscg_sync #(.WIDTH(1)) u_core_reset_fab_sync (
+    .clk (fab_clk),
+    .d   (core_reset_n),
+    .q   (core_reset_fab_n)
   );
 
   mscg_sync #(.WIDTH(1)) u_sync_fabric_reset (

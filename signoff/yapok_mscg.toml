@@ -44,7 +44,7 @@ reason = "scan flops are swapped in before placement and stitched after it"
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through a two-flop synchronizer in each domain"
+reason = "asserted asynchronously; each port reaches only the reset synchronizer of its own domain, which asserts at once and releases after two flops, and the other domain takes the synchronized reset through a two-flop synchronizer"
 
 [[coverage.exclude]]
 module = "mscg_fifo_in"
@@ -95,6 +95,12 @@ from = [
   "u_fifo_out_*.write_gray",
 ]
 reason = "Gray pointers and single-bit handshake flags, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.sync_n"]
+modes = ["func"]
+reason = "the core side's synchronized reset reaches fab_clk only through a two-flop synchronizer, whose output closes the fabric sides of the FIFOs"
 
 [[crossing]]
 scheme = "reset"
