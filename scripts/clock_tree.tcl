@@ -84,13 +84,22 @@ foreach clock [lsort -unique [concat [dict keys $insertion_limits] [dict keys $s
     spread "tile registers" $tile_registers
     spread "top registers" $top_registers
   }
-  spread "macros, not judged" [macro_latencies $clock]
+  set macros [macro_latencies $clock]
+  spread "macros" $macros
+  puts [format "%s skew of the registers alone %.1f ps" $clock [expr { $latest - $earliest }]]
+
+  # the skew is judged over every sink, the macro clock pins included
+  set sinks [lsort -real -index 0 [concat $registers $macros]]
+  lassign [lindex $sinks 0] first_sink first_pin
+  lassign [lindex $sinks end] last_sink last_pin
+  puts [format "%s: %d sinks, %.1f ps at %s to %.1f ps at %s" \
+    $clock [llength $sinks] $first_sink $first_pin $last_sink $last_pin]
 
   if { [dict exists $insertion_limits $clock] } {
     incr failures [limit_failed "$clock insertion delay" $latest [dict get $insertion_limits $clock]]
   }
   if { [dict exists $skew_limits $clock] } {
-    incr failures [limit_failed "$clock skew" [expr { $latest - $earliest }] [dict get $skew_limits $clock]]
+    incr failures [limit_failed "$clock skew" [expr { $last_sink - $first_sink }] [dict get $skew_limits $clock]]
   }
 }
 
