@@ -271,13 +271,14 @@ while it is offered and not accepted. Each packet is a header word followed by i
    * - 0x2
      - chunk length
      - ignored
-     - 1 word: chunk length N in bits 15:0, where 0 is taken as 1
+     - 1 word: chunk length N in bits 15:0, where 0 is taken as 1. Bits 31:16 are ignored.
    * - 0x3
      - initial coefficients
      - addressed
      - 0 words for the initial values, or 6 words: ``zeta``, ``zeta_prev``, ``alpha_prev``,
        ``beta_prev``, ``alpha_s``, ``beta_s``. Either form clears the frozen state and keeps
-       ``sigma``.
+       ``sigma``. The six words are stored, and a frozen shift reports its zeta, as sent. The
+       arithmetic reads a subnormal as zero.
    * - 0x4
      - step scalars
      - ignored
@@ -285,20 +286,23 @@ while it is offered and not accepted. Each packet is a header word followed by i
    * - 0x5
      - residual
      - ignored
-     - L words: the residual elements of one sweep, in element order
+     - L words: the residual elements of one sweep, in element order. A packet of 0 words is an
+       empty sweep and sets the residual-length flag.
    * - 0x6
      - freeze
      - addressed
      - 0 words: the addressed shift is frozen
 
-A packet of another type, with a shift index of ``NUM_SHIFTS`` or more, or with a payload length that
-its type does not allow, is accepted and discarded, and the bad-packet flag is set.
+A packet of another type, with a shift index of ``NUM_SHIFTS`` or more on a type that addresses one
+shift, or with a payload length that its type does not allow, is accepted and discarded, and the
+bad-packet flag is set.
 
 A header is accepted only when the block is idle: the skid buffer is empty, no element lies between
-the spine and the output of any tile's FMA units, every tile has finished its recursion, and the status
-buffer is empty. Its payload then follows at up to one word per cycle. So ``ingress_ready`` is low from
-the cycle after a packet's last word until the block is idle again. Because of this rule, a packet
-that changes a tile's state never overlaps a sweep, and the step scalars always find empty FMA units.
+the spine and the output of any tile's FMA units, every tile has finished its recursion, the status
+buffer is empty, and no fabric reset or its abort is in progress. Its payload then follows at up to
+one word per cycle. So ``ingress_ready`` is low from the cycle after a packet's last word until the
+block is idle again. Because of this rule, a packet that changes a tile's state never overlaps a
+sweep, and the step scalars always find empty FMA units.
 
 A residual packet of L words gives L elements. If L differs from the chunk length, the
 residual-length flag is set, and the fabric streams, which are counted with the chunk length, are no
@@ -339,10 +343,11 @@ Every step-scalar packet produces one status packet per shift, in shift order, e
      - ``fab_in_tlast`` of this shift was missing or early
    * - 0
      - 3
-     - A fabric reset alone was applied, which aborts any sweep in progress
+     - A fabric reset alone was applied, which aborts any sweep in progress. After a core reset and
+       a fabric reset that overlap, this flag may or may not be set.
    * - 0
      - 4
-     - A packet was discarded
+     - A bad packet was discarded (see Ingress packets)
    * - 0
      - 7:5
      - 0
@@ -350,8 +355,10 @@ Every step-scalar packet produces one status packet per shift, in shift order, e
      - 31:0
      - ``zeta`` of the shift after this recursion
 
-Each flag is set when its event is seen and cleared once it has been sent in a status round. Flags 1,
-3 and 4 are reported in every shift's packet of the round.
+Each flag is set when its event is seen and cleared once it has been sent in a status round. A core
+reset clears every flag. A fabric reset keeps them, except that a tlast event still on its way to
+``core_clk`` may be lost with it. Flags 1, 3 and 4 are reported in every shift's packet of the round.
+An event seen while a round is being sent is reported once, in that round or the next.
 
 The first status word is presented no more than 60 ``core_clk`` cycles after the handshake of the
 step-scalar packet's last word, whatever the stall or the fabric does. ``status_valid`` stays high with
@@ -373,7 +380,8 @@ chunk. A missing or early ``fab_in_tlast`` sets the shift's tlast flag, the word
 count restarts after a word with ``fab_in_tlast`` or after N words, whichever comes first.
 
 The outbound port of shift ``s`` sends the updated pairs in element order, with ``fab_out_tlast`` on
-the N-th word of each chunk.
+the N-th word of each chunk. An outbound chunk takes the chunk length in force when the port reads
+its first word from the FIFO.
 
 The block raises a global stall when any outbound FIFO has fewer than 16 free entries. A stall is not
 visible at the ports except as ``fab_in_tready`` and ``ingress_ready`` going low once the buffers
@@ -393,7 +401,15 @@ logic behind a port is in reset, the port accepts nothing.
    * - Item
      - Core reset alone
      - Fabric reset alone
-   * - ``ingress_ready``, ``status_valid``
+   * - ``ingress_ready``
+     - 0 during the reset. It rises 5 ``core_clk`` cycles after the release (3 with ``scan_mode``
+       at 1), before the FIFO clears end, and with a held outbound port long before its word on
+       offer and its void word leave. No element is issued until every FIFO's clear has ended, so
+       nothing is lost.
+     - No header is accepted from 4 ``core_clk`` cycles after ``fab_rst_n`` falls until, at the
+       latest, 3 ``fab_clk`` plus 9 ``core_clk`` cycles after it rises. The rest of a residual
+       packet in progress is still accepted.
+   * - ``status_valid``
      - 0 during the reset
      - unchanged
    * - shift values, chunk length, coefficients, frozen state
@@ -402,13 +418,15 @@ logic behind a port is in reset, the port accepts nothing.
    * - sweep in progress
      - lost
      - aborted: the rest of the residual packet is accepted and discarded, and the next status
-       packets carry the aborted flag
+       packets carry the aborted flag. A residual packet whose header is accepted in the first 4
+       ``core_clk`` cycles after ``fab_rst_n`` falls is discarded whole.
    * - FIFOs
      - cleared on both sides
      - cleared on both sides
    * - ``fab_in_tready``
      - 0 until the FIFO is cleared, then the rest of an interrupted inbound packet is accepted and
-       discarded up to and including its ``fab_in_tlast`` word
+       discarded up to and including its ``fab_in_tlast`` word. The discarded words set no tlast
+       flag.
      - 0 during the reset and until the FIFO is cleared
    * - ``fab_out_tvalid``
      - a word on offer stays on offer unchanged until accepted. An open packet is then closed by one
