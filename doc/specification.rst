@@ -511,8 +511,9 @@ bump map is given, sign-off feeds the grid from all of its M9 pin shapes. Sign-o
 the power that the macro's typical model gives for the workload (5.8 mW), so its drop figures count
 8.3 mW per macro and are estimates.
 
-Cells are LVT, with SLVT on critical paths, up to 32% of the cells at each level. Flip-flops and clock
-buffers stay LVT, and only the LVT and SLVT libraries are loaded.
+Cells are LVT, with SLVT on critical paths, up to 32% of the cells at each level. Flip-flops stay LVT,
+and only the LVT and SLVT libraries are loaded. Every clock buffer of the top's tree is SLVT: the
+tree builder's buffers below the taps, the trunk, the taps, the pads and the macro clock buffers.
 
 Resets
 ------
@@ -698,7 +699,7 @@ runs of the sign-off repeat every run from three random states and from all ones
      - ``fab_reset``: while streaming, during a stall, and while idle
    * - access in the first cycle after a core reset
      - ``core_reset`` and ``resets``: the ingress offers the next packet in the first cycle after
-       the release, and ``ingress_ready`` must stay low until the clear ends
+       the release
    * - access in the first cycle after a fabric reset
      - ``fab_reset`` and ``resets``: every inbound port offers its next pair in the first
        ``fab_clk`` cycle after the release
@@ -712,9 +713,13 @@ runs of the sign-off repeat every run from three random states and from all ones
        runs from random states
    * - each cycle of a transfer between the clocks
      - ``resets``: each reset 0 to 7 cycles into a stream of Gray-coded pointer updates, each
-       reset 0 to 23 cycles after the inbound handshake of a lone pair, whose output word reaches
-       the fabric port 26 cycles after that handshake, and a second core reset in each cycle of the
-       clear handshake
+       reset 0 to 23 cycles after the inbound handshake of a lone pair, and a second core reset in
+       each cycle of the clear handshake. With the residual word waiting, the lone pair's output
+       word raises ``fab_out_tvalid`` 30 to 32 ``fab_clk`` cycles (27 to 29 ns) after that
+       handshake. The offsets of a core reset and of both resets count ``core_clk`` cycles and
+       span the path from the write into the inbound FIFO to the write into the outbound FIFO.
+       Those of a fabric reset count ``fab_clk`` cycles and end at the tile's output. No offset
+       reaches the outbound pointer's crossing into ``fab_clk`` or the read to the port.
 
 ``FIGURE elements_per_cycle`` is the number of residual elements accepted at the ingress in a window of
 4,000 consecutive ``core_clk`` cycles, divided by 4,000. The window starts 128 cycles after the
