@@ -90,7 +90,8 @@ Clocks
 ------
 
 ``core_clk`` enters on the west edge and ``fab_clk`` on the north edge. The two clocks are
-asynchronous, and every crossing between them lies inside the block.
+asynchronous, and every crossing between them lies inside the block. The block is specified at the
+rated periods below, in both modes and at any phase between the two clocks.
 
 .. list-table::
    :header-rows: 1
@@ -199,14 +200,15 @@ of their group.
      - west M4, north M5
      - asynchronous
      - 909 ps inside, no hold check
-     - as in func
+     - 4,000 ps on each clock, with hold check
      - kernel engine, fabric port
 
 In the release run every port path meets its budget at every corner. The tightest is
 ``fab_out_tready``, whose path to the skid registers of the outbound FIFOs has 2.7 ps of setup slack
-at the slow corner, so the fabric port must keep to its 450 ps. The reset ports are asserted
-asynchronously and released through synchronizers, so their paths inside the block are bounded by
-909 ps from the port and have no hold check.
+at the slow corner, so the fabric port must keep to its 450 ps. In func mode the reset ports are
+asserted asynchronously and released through synchronizers, so their paths inside the block are
+bounded by 909 ps from the port and have no hold check. In shift mode the constraints and the
+hand-off SDC time both resets from both shift clocks with a 4,000 ps input delay and a hold check.
 
 In the release run's LEF the west pins lie at the height of the spine. From south to north they are the status group
 (y = 116.2 to 132.1 um), ``core_clk``, ``core_rst_n``, ``scan_en`` and ``scan_mode`` (133.0 to
@@ -226,16 +228,17 @@ residual packet of chunk-length elements. The block accepts a packet header only
 the kernel engine can offer the next packet at once and needs no timer.
 
 The spine issues an element only when every inbound FIFO holds its pair, and each inbound FIFO holds
-128 pairs. The fabric must therefore keep the 12 inbound streams within 96 elements of each other.
-A wider skew fills the FIFO of the leading shift while the spine waits for the lagging one, and the
-block then waits for the fabric in every shift.
+128 pairs. The fabric must therefore keep the 12 inbound streams within 96 elements of each other,
+counted in pairs accepted. A wider skew fills the FIFO of the leading shift while the spine waits
+for the lagging one, and the block then waits for the fabric in every shift.
 
 The fabric must deliver a sweep's pairs only after the previous sweep's updated pairs for the same
 elements have been accepted at ``fab_out``. The block keeps no copy of the vectors, so the pair read
 back must be the one that it wrote.
 
-A chunk-length packet must reach the block before the fabric starts the pairs of the next chunk,
-because each fabric port takes the chunk length at the start of a chunk.
+The chunk length reaches the fabric ports through a synchronizer, and each port takes it at the start
+of a chunk. The first pair of the next chunk is transferred no earlier than 2 ``core_clk`` cycles plus
+5 ``fab_clk`` cycles after the handshake of the chunk-length packet's payload word.
 
 Resets
 ------
@@ -254,8 +257,13 @@ After the release each synchronizer adds 2 cycles of its own clock.
      - Core reset alone
      - Fabric reset alone
    * - ``ingress_ready``
-     - 0 during the reset
-     - unchanged, and the rest of a residual packet in progress is accepted and discarded
+     - 0 during the reset. It rises 5 ``core_clk`` cycles after the release (3 with ``scan_mode``
+       at 1), before the FIFO clears end, and with a held outbound port long before its word on
+       offer and its void word leave. No element is issued until every FIFO's clear has ended, so
+       nothing is lost.
+     - No header is accepted from 4 ``core_clk`` cycles after ``fab_rst_n`` falls until, at the
+       latest, 3 ``fab_clk`` plus 9 ``core_clk`` cycles after it rises. The rest of a residual
+       packet in progress is still accepted and discarded.
    * - ``status_valid``
      - 0 during the reset
      - unchanged, and the next status packets carry the aborted flag
@@ -275,7 +283,8 @@ fabric reset alone keeps them and aborts the sweep in progress. The neighbours m
   the block again.
 * The fabric discards a void word together with the rest of the packet that it closes.
 * After a fabric reset alone, the kernel engine learns of the abort from the aborted flag of the
-  next status packets.
+  next status packets. By then the next recursion has run, and only the elements whose updated
+  pairs the fabric accepted are updated, so the block cannot repeat an aborted sweep.
 
 Power
 -----
