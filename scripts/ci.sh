@@ -51,13 +51,15 @@ bench_lane() {
     -j "$bench_threads" --out build/signoff/ci_top_function
 }
 
-# own checks of the reference model and the FMA, the tile's bench, and the reset simulation
+# own checks of the reference model and the FMA, the tile's bench, the reset simulation and the
+# reset crossings
 check_lane() {
   step model make check-model
   step fma make check-fma
   step signoff-tile-function signoff run signoff/mscg_tile.toml --only lock,design,bench,coverage \
     -j "$check_threads" --out build/signoff/ci_tile_function
   step reset make check-reset
+  step reset-cones make check-reset-cones
 }
 
 # The tile is placed and the top is taken to its floorplan. The floorplan and layout checks run
@@ -83,8 +85,8 @@ passed=0
 failed=0
 missed=()
 echo "== step times"
-for name in signoff-top-function model fma signoff-tile-function reset tile-place tile-early tile-abstract \
-  top-floorplan top-early floorplan layout-tile layout-top; do
+for name in signoff-top-function model fma signoff-tile-function reset reset-cones tile-place tile-early \
+  tile-abstract top-floorplan top-early floorplan layout-tile layout-top; do
   verdict=failed
   seconds=-
   if [[ -f build/ci/$name.result ]]; then
