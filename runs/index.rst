@@ -145,6 +145,9 @@ mutant, are recorded in :doc:`mutant_survivors`, which has no layout figures.
 
 The time of CI, and the checks that it leaves to the placed top, are recorded in :doc:`ci_time`.
 
+The structural check of the reset crossings on the RTL, with its result before and after the
+fabric sides took the core reset through ``mscg_sync``, is recorded in :doc:`reset_cones`.
+
 The design of the top's clock tree, with its trials at the clock tree stage and its routed result,
 is recorded in :doc:`top_clock_tree`, the comparison of the global-route estimate with sign-off's
 extraction on the nets over the slew limit, with the hooks tried at global route, in
