@@ -22,7 +22,7 @@ fabric-side state machines of all 24 FIFOs. At 9b15922 ``u_core_reset_fab_sync``
 ``mscg_sync`` in ``fab_clk`` whose input is the core domain's synchronized reset, as the
 specification's Resets section requires.
 
-Both were checked with the check of 3677a09, once in its own tree and once in a worktree of the same
+Both were checked with the check of cdf0c01, once in its own tree and once in a worktree of the same
 commit with ``rtl/`` taken from a4fa932. The run on the old RTL ends as follows (columns cut, 74
 offender lines shortened to 3):
 
@@ -73,7 +73,7 @@ Results
 Registers are counted as yosys flop cells after ``opt_dff``, which splits a register by its enable
 and reset, so a count is neither a number of bits nor of RTL variables.
 
-The check was also run on 3677a09 with damaged inputs, none of them committed. Each failed.
+The check was also run on cdf0c01 with damaged inputs, none of them committed. Each failed.
 
 .. list-table::
    :header-rows: 1
