@@ -15,7 +15,12 @@ module yapok_mscg_tb;
   localparam int STREAM_SKEW_LIMIT = 90;
   localparam int IN_FLIGHT_LIMIT = 400;
   localparam int CHUNK_MARGIN = 16;
-  localparam int CROSSING_CYCLES = 5;
+  localparam int READY_CLOSED_EDGE = 3;
+  localparam int LAST_LOAD_EDGE = 3;
+  localparam int CLEAR_MIN_EDGES = 9;
+  localparam int CLEAR_MIN_EDGES_SCAN = 7;
+  localparam int WAITING_CHUNK = 140;
+  localparam int WAITING_ELEMENTS = 13;
   localparam int MEMORY_WORDS = 8192;
   localparam int CANCEL_VECTORS = 16;
   localparam int GRAY_OFFSETS = 24;
@@ -111,7 +116,9 @@ module yapok_mscg_tb;
   bit checks_on = 1'b0;
   bit core_low_previous = 1'b1;
   bit fab_low_previous = 1'b1;
-  int core_low_fab_samples = 0;
+  int core_fall_edges = 0;
+  int core_release_edges = 0;
+  bit fall_report = 1'b0;
 
   // scan controls
   bit test_mode_reset = 1'b0;
@@ -204,6 +211,8 @@ module yapok_mscg_tb;
   int inbound_lead = 0;
   bit inbound_block_new = 1'b0;
   bit inbound_closed[NUM_SHIFTS];
+  bit inbound_clearing[NUM_SHIFTS];
+  int ready_fall_edge[NUM_SHIFTS];
   logic [NUM_SHIFTS-1:0] fab_in_tvalid_previous = '0;
   logic [NUM_SHIFTS-1:0] fab_in_tready_previous = '0;
   logic [NUM_SHIFTS-1:0] fab_in_tlast_previous = '0;
@@ -232,7 +241,15 @@ module yapok_mscg_tb;
   bit out_low[NUM_SHIFTS];
   int out_low_until[NUM_SHIFTS];
   int out_ready_percent[NUM_SHIFTS];
+  int out_loads[NUM_SHIFTS];
+  int out_last_load[NUM_SHIFTS];
+  bit out_core_reset[NUM_SHIFTS];
   int void_words = 0;
+  int core_falls = 0;
+  int latest_load_edge = 0;
+  int most_loads = 0;
+  int latest_ready_fall = 0;
+  int earliest_reopen = 1000000;
   int element_waits = 0;
   int inbound_waits = 0;
   int outputs_checked = 0;
@@ -273,6 +290,10 @@ module yapok_mscg_tb;
     end
     $display("run %s: %0d output words checked, %0d status rounds, %0d void words, %0d core cycles", test_name, outputs_checked, status_rounds, void_words, core_cycle);
     $display("run %s: residual words waited %0d cycles for ingress_ready, inbound pairs waited %0d fab cycles for fab_in_tready", test_name, element_waits, inbound_waits);
+    if (core_falls > 0) begin
+      $display("run %s: %0d core resets alone, at most %0d new data words per port after the fall, the last on fab_clk edge %0d, fab_in_tready fell by edge %0d, reopened on edge %0d after the release at the earliest",
+               test_name, core_falls, most_loads, latest_load_edge, latest_ready_fall, earliest_reopen);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -559,6 +580,7 @@ module yapok_mscg_tb;
         out_count[s] = 0;
         out_mode[s] = MODE_NORMAL;
       end
+      out_core_reset[s] = 1'b0;
     end
     sweep_header_cycle[id] = core_cycle;
     sweep_length[id] = length;
@@ -661,7 +683,8 @@ module yapok_mscg_tb;
     inbound_entry_t rest[$];
     for (int s = 0; s < NUM_SHIFTS; s++) begin
       rest.delete();
-      if (inbound_packet_open[s]) begin
+      // a word on offer and not accepted can't be withdrawn, so its packet is interrupted too
+      if (inbound_packet_open[s] || (fab_in_tvalid[s] && !inbound_took[s])) begin
         while (inbound_pending[s].size() > 0) begin
           inbound_entry_t entry;
           entry = inbound_pending[s].pop_front();
@@ -676,13 +699,12 @@ module yapok_mscg_tb;
             break;
           end
         end
-      end else if (fab_in_tvalid[s] && !inbound_took[s]) begin
-        fail($sformatf("bench: shift %0d offers the first word of a packet at the core reset", s));
       end
       inbound_pending[s] = rest;
       if (out_mode[s] == MODE_NORMAL) begin
         out_mode[s] = MODE_DRAIN;
       end
+      out_core_reset[s] = 1'b1;
       out_total[s] = 0;
       inbound_accepted[s] = 0;
     end
@@ -698,6 +720,7 @@ module yapok_mscg_tb;
       out_total[s] = 0;
       out_count[s] = 0;
       out_mode[s] = MODE_DEAD;
+      out_core_reset[s] = 1'b0;
       fab_in_tvalid[s] = 1'b0;
       fab_out_tready[s] = 1'b0;
     end
@@ -943,7 +966,8 @@ module yapok_mscg_tb;
     if (fab_low) begin
       fab_reset_seen = 1'b1;
     end
-    core_low_fab_samples = core_rst_n ? 0 : core_low_fab_samples + 1;
+    core_fall_edges++;
+    core_release_edges++;
 
     if (checks_on) begin
       if ($isunknown(fab_in_tready) || $isunknown(fab_out_tvalid)) begin
@@ -958,11 +982,20 @@ module yapok_mscg_tb;
             fail($sformatf("shift %0d: fab_in_tready is high during fabric reset (Interface, Resets)", s));
           end
         end
-        if (core_low_fab_samples >= CROSSING_CYCLES && fab_in_tready[s]) begin
-          fail($sformatf("shift %0d: fab_in_tready is high during core reset (Interface, Resets)", s));
+
+        // a port register sampled here was loaded on the previous edge, which is edge
+        // core_fall_edges - 1 after core_rst_n fell
+        if (!core_rst_n && core_fall_edges > READY_CLOSED_EDGE && fab_in_tready[s]) begin
+          if (inbound_closed[s]) begin
+            fail($sformatf("shift %0d: fab_in_tready rose again on fab_clk edge %0d of a core reset (Interface, Resets)", s, core_fall_edges - 1));
+          end else begin
+            fail($sformatf("shift %0d: fab_in_tready is high on fab_clk edge %0d of a core reset, and must be 0 from edge %0d on (Interface, Resets)",
+                           s, core_fall_edges - 1, READY_CLOSED_EDGE));
+          end
         end
-        if (!core_rst_n && inbound_closed[s] && fab_in_tready[s]) begin
-          fail($sformatf("shift %0d: fab_in_tready rose again during core reset (Interface, Resets)", s));
+        if (core_rst_n && inbound_clearing[s] && fab_in_tready[s] && core_release_edges <= clear_min_edges()) begin
+          fail($sformatf("shift %0d: fab_in_tready rose on fab_clk edge %0d after the release of core_rst_n, before the FIFO clear can have ended (Interface, Resets)",
+                         s, core_release_edges - 1));
         end
         if (!fab_low && !fab_low_previous) begin
           if (fab_out_tvalid_previous[s] && !fab_out_tready_previous[s]) begin
@@ -978,11 +1011,31 @@ module yapok_mscg_tb;
               fail($sformatf("bench: shift %0d inbound word withdrawn or changed before its handshake", s));
             end
           end
+
+          // new data words of the old sweep after a core reset
+          if (out_core_reset[s] && core_fall_edges > 1 && fab_out_tvalid[s] && (!fab_out_tvalid_previous[s] || fab_out_tready_previous[s])
+              && !(fab_out_tdata[64*s +: 64] == '0 && fab_out_tlast[s])) begin
+            out_loads[s]++;
+            out_last_load[s] = core_fall_edges - 1;
+            if (core_fall_edges - 1 > LAST_LOAD_EDGE) begin
+              fail($sformatf("shift %0d: a new data word %016h was loaded on fab_clk edge %0d after core_rst_n fell, the last allowed is edge %0d (Interface, Resets)",
+                             s, fab_out_tdata[64*s +: 64], core_fall_edges - 1, LAST_LOAD_EDGE));
+            end
+          end
         end
       end
     end
 
     for (int s = 0; s < NUM_SHIFTS; s++) begin
+      if (!core_rst_n && core_fall_edges > 1 && fab_in_tready_previous[s] && !fab_in_tready[s]) begin
+        ready_fall_edge[s] = core_fall_edges - 1;
+      end
+      if (core_rst_n && inbound_clearing[s] && fab_in_tready[s]) begin
+        inbound_clearing[s] = 1'b0;
+        if (core_release_edges - 1 < earliest_reopen) begin
+          earliest_reopen = core_release_edges - 1;
+        end
+      end
       inbound_closed[s] = !core_rst_n && (inbound_closed[s] || !fab_in_tready[s]);
     end
 
@@ -1216,13 +1269,64 @@ module yapok_mscg_tb;
     #0.21;
   endtask
 
+  // fab_clk edges are counted from the fall and from the release of core_rst_n
+  function automatic void core_fall_start();
+    core_fall_edges = 0;
+    for (int s = 0; s < NUM_SHIFTS; s++) begin
+      inbound_closed[s] = 1'b0;
+      inbound_clearing[s] = 1'b1;
+      ready_fall_edge[s] = 0;
+      out_loads[s] = 0;
+      out_last_load[s] = 0;
+    end
+  endfunction
+
+  // after the release the inbound port opens no earlier than fab_clk edge 9. three core_clk edges
+  // raise the clear request, three fab_clk edges return the acknowledge, three core_clk edges drop
+  // the request and three fab_clk edges raise fab_in_tready, at least 7.6 ns after the first
+  // core_clk edge. scan_mode bypasses the reset synchronizer, which takes 2 ns off.
+  function automatic int clear_min_edges();
+    return test_mode_reset ? CLEAR_MIN_EDGES_SCAN : CLEAR_MIN_EDGES;
+  endfunction
+
+  function automatic void core_fall_summary();
+    string loads;
+    string edges;
+    string falls;
+    core_falls++;
+    loads = "";
+    edges = "";
+    falls = "";
+    for (int s = 0; s < NUM_SHIFTS; s++) begin
+      loads = {loads, $sformatf(" %0d", out_loads[s])};
+      edges = {edges, $sformatf(" %0d", out_last_load[s])};
+      falls = {falls, $sformatf(" %0d", ready_fall_edge[s])};
+      if (out_last_load[s] > latest_load_edge) begin
+        latest_load_edge = out_last_load[s];
+      end
+      if (out_loads[s] > most_loads) begin
+        most_loads = out_loads[s];
+      end
+      if (ready_fall_edge[s] > latest_ready_fall) begin
+        latest_ready_fall = ready_fall_edge[s];
+      end
+    end
+    if (fall_report) begin
+      $display("core reset at fab cycle %0d, per shift: new data words loaded after the fall%s; fab_clk edge of the last%s; fab_clk edge on which fab_in_tready fell (0 if closed before)%s",
+               fab_cycle - core_fall_edges, loads, edges, falls);
+    end
+  endfunction
+
   task automatic core_reset(input real phase);
     #(phase);
     core_rst_n = 1'b0;
+    core_fall_start();
     core_reset_model();
     core_reset_fabric();
     hold_reset_length();
     core_rst_n = 1'b1;
+    core_release_edges = 0;
+    core_fall_summary();
   endtask
 
   task automatic fab_reset(input real phase);
@@ -1238,11 +1342,13 @@ module yapok_mscg_tb;
     #(phase);
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
+    core_fall_start();
     core_reset_model();
     fab_reset_fabric();
     hold_reset_length();
     core_rst_n = 1'b1;
     fab_rst_n = 1'b1;
+    core_release_edges = 0;
   endtask
 
   // aborted flag expected from a fabric reset: 1 mid-sweep, 0 when idle, else either
@@ -1664,9 +1770,60 @@ module yapok_mscg_tb;
     end
   endtask
 
+  function automatic void drop_ingress_words(input int count);
+    repeat (count) begin
+      void'(ingress_words.pop_back());
+      void'(ingress_tags.pop_back());
+    end
+  endfunction
+
+  function automatic bit pairs_waiting(input int base);
+    for (int s = 0; s < NUM_SHIFTS; s++) begin
+      if (inbound_accepted[s] != base + WAITING_CHUNK || out_total[s] < WAITING_ELEMENTS || !fab_in_tvalid[s] || fab_in_tready[s]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // the residual stops after 13 words, so every inbound FIFO fills with the rest of the sweep and
+  // each port holds the next sweep's first pair on offer when the core reset comes. that pair and
+  // the rest of its packet must be discarded, not paired with the residual of the next sweep.
+  task automatic waiting_pair_reset();
+    int base;
+    int start;
+    base = inbound_accepted[0];
+    configure(WAITING_CHUNK, NUM_SHIFTS);
+    send_random_scalars();
+    void'(sweep(WAITING_CHUNK, 1'b0));
+    void'(queue_sweep(WAITING_CHUNK, 1'b1, 1'b0, 1'b0, -1, -1));
+    drop_ingress_words(2 * WAITING_CHUNK + 1 - WAITING_ELEMENTS);
+    start = fab_cycle;
+    while (!pairs_waiting(base) && fab_cycle - start < 3000) begin
+      @(posedge fab_clk);
+    end
+    wait_fab(4);
+    if (!pairs_waiting(base)) begin
+      fail("bench: the next packet's first pair is not waiting on every inbound port before the core reset");
+    end
+    @(posedge core_clk);
+    core_reset(0.31);
+    configure(WAITING_CHUNK, NUM_SHIFTS);
+    for (int s = 0; s < NUM_SHIFTS; s++) begin
+      send_init(s);
+    end
+    send_random_scalars();
+    void'(sweep(WAITING_CHUNK, 1'b0));
+    wait_quiet(5000, "the sweep after a core reset with a pair waiting");
+  endtask
+
   task automatic run_core_reset();
     int id;
     watchdog_cycles = 30000;
+    fall_report = 1'b1;
+    waiting_pair_reset();
+
+    // a core reset in mid-packet
     start_block(200);
     id = sweep(200, 1'b0);
     wait_elements(id, 70, 3000);
@@ -1984,6 +2141,11 @@ module yapok_mscg_tb;
       tlast_error_flag[s] = 1'b0;
       inbound_took[s] = 1'b0;
       inbound_closed[s] = 1'b0;
+      inbound_clearing[s] = 1'b0;
+      ready_fall_edge[s] = 0;
+      out_loads[s] = 0;
+      out_last_load[s] = 0;
+      out_core_reset[s] = 1'b0;
       inbound_packet_open[s] = 1'b0;
       inbound_accepted[s] = 0;
       inbound_hold_until[s] = 0;
