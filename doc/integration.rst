@@ -268,11 +268,13 @@ After the release each synchronizer adds 2 cycles of its own clock.
      - 0 during the reset
      - unchanged, and the next status packets carry the aborted flag
    * - ``fab_in_tready``
-     - 0 until the FIFO is cleared, then the rest of an interrupted inbound packet is accepted and
-       discarded up to and including its ``fab_in_tlast`` word
+     - 0 from the fourth ``fab_clk`` edge after ``core_rst_n`` falls until the FIFO is cleared,
+       then the rest of an interrupted inbound packet, including a first word on offer when the
+       port closed, is accepted and discarded up to and including its ``fab_in_tlast`` word
      - 0 during the reset and until the FIFO is cleared
    * - ``fab_out_tvalid``
-     - a word on offer stays on offer until accepted, an open packet is then closed by one void
+     - new words of the old sweep up to the fourth ``fab_clk`` edge after ``core_rst_n`` falls,
+       then a word on offer stays on offer until accepted, an open packet is closed by one void
        word (``tdata`` 0, ``fab_out_tlast`` 1), and the FIFO is cleared
      - 0 during the reset
 

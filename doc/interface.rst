@@ -394,6 +394,11 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 domain. Every other register is reset synchronously, so the clocks must run during a reset. While the
 logic behind a port is in reset, the port accepts nothing.
 
+The fabric sides see a core reset through a two-flop synchronizer in ``fab_clk``. The table counts
+``fab_clk`` edges from the first rising edge after ``core_rst_n`` falls, with one cycle of
+synchronizer phase. A simulation, which has no metastability, sees each of these events one edge
+earlier.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 39 39
@@ -424,13 +429,17 @@ logic behind a port is in reset, the port accepts nothing.
      - cleared on both sides
      - cleared on both sides
    * - ``fab_in_tready``
-     - 0 until the FIFO is cleared, then the rest of an interrupted inbound packet is accepted and
-       discarded up to and including its ``fab_in_tlast`` word. The discarded words set no tlast
-       flag.
+     - 0 from the fourth ``fab_clk`` edge after ``core_rst_n`` falls until the FIFO is cleared, then
+       the rest of an interrupted inbound packet is accepted and discarded up to and including its
+       ``fab_in_tlast`` word. A packet is interrupted when a word of it has been accepted, or when
+       its first word is on offer and not accepted as the port closes. The discarded words set no
+       tlast flag.
      - 0 during the reset and until the FIFO is cleared
    * - ``fab_out_tvalid``
-     - a word on offer stays on offer unchanged until accepted. An open packet is then closed by one
-       void word (``tdata`` 0, ``fab_out_tlast`` 1), after which the FIFO is cleared
+     - up to the fourth ``fab_clk`` edge after ``core_rst_n`` falls the port can still take new
+       words of the old sweep, one per edge. After that a word on offer stays on offer unchanged
+       until accepted. An open packet is then closed by one void word (``tdata`` 0,
+       ``fab_out_tlast`` 1), after which the FIFO is cleared
      - 0 during the reset
 
 After a core reset the kernel engine reconfigures the block before it starts a new sweep, and the

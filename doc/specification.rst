@@ -483,8 +483,10 @@ Clock wires are estimated on M5 instead of with the platform's default resistanc
 stands, the top's scan chains are stitched again in the same flops, in the order of the nets that
 clock them, so that consecutive flops share a leaf. The macro clock pins are joined to the tree after
 it is built, so that the tree builder does not make a separate macro tree. The macro hold requirement
-of 50 ps at every corner is met by clocking each macro ahead of its drivers within the skew limit, or
-by delay cells.
+of 50 ps at every corner is met by clocking each macro ahead of its drivers, and by delay cells where
+that lead falls short. The registers of the tiles and the top are held within the 100 ps skew limit,
+and the macro clock pins are not: with them the skew of ``core_clk`` exceeds the limit (see the
+integration notes, Run figures), and this requirement is not met.
 
 In the flow each macro clock pin gets a clock buffer of its own, placed beside the nearest branch of
 the same clock whose fast-corner arrival is at least 75 ps earlier than that of the register leaf
@@ -522,8 +524,16 @@ Resets
 a 2-flop synchronizer in the clock domain of that reset. The synchronizers' flops are the only
 registers with an asynchronous reset. All other registers are reset synchronously, because no ASAP7
 scan flop has an asynchronous reset, and pure data registers have no reset while their valid bits
-do. Each domain also sees the other domain's reset through a 2-flop synchronizer (``mscg_sync``). The
-tiles take the synchronized core reset from the top.
+do. Each domain also sees the other domain's synchronized reset through a 2-flop synchronizer
+(``mscg_sync``), so a register of the other domain takes a reset's assertion only on a synchronous
+input: the fabric sides of the FIFOs take the core reset from ``u_core_reset_fab_sync``, and the core
+domain takes the fabric reset flag from ``u_sync_fabric_reset``. ``make check-reset-cones`` holds the
+RTL to this rule. The tiles take the synchronized core reset from the top.
+
+The outbound FIFO's core side restarts its pointers from its clear flag, one ``core_clk`` cycle after
+a core reset sets the flag. The core reset and the clear flag therefore reach the fabric side before
+the restarted write pointer does, and the fabric side has stopped reading when it sees the pointer
+fall.
 
 A fabric reset reaches the core domain as a level. The spine then drives ``bcast_abort`` through the
 same three stages as the stall, which clears the valid bit of each element in the tiles, channel
@@ -574,8 +584,9 @@ is that of a fabric reset.
 
 The steps are added in series, although the spine raises the clear request beside the abort, so the
 sum is an upper bound. A core reset clears the core registers, tiles included, at the first
-``core_clk`` edge, and reaches the fabric ports through the fabric domain's synchronizer and one port
-register, which is 1 ``core_clk`` and 4 ``fab_clk`` cycles. The fabric reset's chain is 13.6 ns in
+``core_clk`` edge. It reaches the fabric sides through ``u_core_reset_fab_sync`` and closes the ports
+with their state and port registers, 4 ``fab_clk`` cycles at most with 1 cycle of phase, or 3.6 ns in
+functional mode. The fabric reset's chain is 13.6 ns in
 functional mode, or 14 cycles when each step is counted in cycles of the slower clock. The minimum of
 16 cycles of each clock leaves 2 cycles of margin. It is 16 ns in functional mode (16 cycles of
 ``fab_clk`` are 14.5 ns, also above the chain) and 160 ns in shift mode. After the release the reset
@@ -665,8 +676,9 @@ random state would keep the synchronizers at their start values until the first 
        rounding, the reciprocal seed at the exponent limit, a missing ``fab_in_tlast`` on each
        shift, and stalls while every other shift is frozen
    * - ``core_reset``
-     - core reset alone in mid-traffic at the minimum length, with a blocked outbound port and an
-       inbound port in mid-packet, and an access in the first cycle after the reset
+     - core reset alone in mid-traffic at the minimum length, with a blocked outbound port, an
+       inbound port in mid-packet, and the first pair of the next inbound packet waiting with
+       ``fab_in_tready`` low, and an access in the first cycle after the reset
    * - ``fab_reset``
      - fabric reset alone at the minimum length while streaming and during a stall, then a full sweep,
        and an access in the first cycle after the reset
@@ -693,8 +705,13 @@ runs of the sign-off repeat every run from three random states and from all ones
    * - Test
      - Run
    * - core reset alone, in mid-traffic
-     - ``core_reset``: during a sweep with an outbound port held, during a recursion, and with full
-       inbound FIFOs under a stall
+     - ``core_reset``: during a sweep with an outbound port held, during a recursion, with full
+       inbound FIFOs under a stall, and with the next inbound packet's first pair waiting. In
+       ``core_reset`` and ``resets`` every core reset is checked against the latency of the
+       Resets table of the interface: ``fab_in_tready`` 0 from the third ``fab_clk`` edge after
+       ``core_rst_n`` falls, no new word loaded into an outbound port after that edge, one void
+       word for an open packet, and no inbound port open before the ninth ``fab_clk`` edge after
+       the release
    * - fabric reset alone, in mid-traffic
      - ``fab_reset``: while streaming, during a stall, and while idle
    * - access in the first cycle after a core reset
