@@ -446,6 +446,11 @@ After a core reset the kernel engine reconfigures the block before it starts a n
 fabric starts no new inbound packet until then. A void word ends a packet shorter than the chunk
 length, and the fabric discards it.
 
+Every inbound FIFO leaves its clear through the same handshake, started by one clear request, so in
+simulation, where no synchronizer is metastable, every ``fab_in_tready`` rises again on the same
+``fab_clk`` edge after a reset. In silicon each of the three crossings of the handshake can resolve
+one cycle late, so the ports can reopen a few cycles apart.
+
 Each reset must be held low for at least 16 cycles of ``core_clk`` and 16 cycles of ``fab_clk``. Both
 resets may be applied together, in any order and overlap.
 

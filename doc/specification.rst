@@ -722,6 +722,9 @@ runs of the sign-off repeat every run from three random states and from all ones
        ``fab_clk`` cycle after the release
    * - minimum length
      - every reset of every run is held for 16 cycles of each clock
+   * - inbound ports after the clear
+     - every run: after each release, every ``fab_in_tready`` must rise again on the same ``fab_clk``
+       edge
    * - both resets together
      - ``resets``: at a random point of random traffic, in reset cases of kind 2, and in the lone
        pair's sweep

@@ -213,6 +213,12 @@ module yapok_mscg_tb;
   bit inbound_closed[NUM_SHIFTS];
   bit inbound_clearing[NUM_SHIFTS];
   int ready_fall_edge[NUM_SHIFTS];
+  bit resets_low_previous = 1'b1;
+  logic [NUM_SHIFTS-1:0] reopen_waiting = '0;
+  int reopen_edges = 0;
+  int reopen_count = 0;
+  int reopen_first = 1000000;
+  int reopen_last = 0;
   logic [NUM_SHIFTS-1:0] fab_in_tvalid_previous = '0;
   logic [NUM_SHIFTS-1:0] fab_in_tready_previous = '0;
   logic [NUM_SHIFTS-1:0] fab_in_tlast_previous = '0;
@@ -293,6 +299,10 @@ module yapok_mscg_tb;
     if (core_falls > 0) begin
       $display("run %s: %0d core resets alone, at most %0d new data words per port after the fall, the last on fab_clk edge %0d, fab_in_tready fell by edge %0d, reopened on edge %0d after the release at the earliest",
                test_name, core_falls, most_loads, latest_load_edge, latest_ready_fall, earliest_reopen);
+    end
+    if (reopen_count > 0) begin
+      $display("run %s: the inbound ports reopened together after %0d resets, on fab_clk edge %0d to %0d after the release",
+               test_name, reopen_count, reopen_first, reopen_last);
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1038,6 +1048,28 @@ module yapok_mscg_tb;
       end
       inbound_closed[s] = !core_rst_n && (inbound_closed[s] || !fab_in_tready[s]);
     end
+
+    // the inbound ports reopen together
+    // edges are counted from the first fab_clk edge that sees both resets high
+    if (!core_rst_n || !fab_rst_n) begin
+      reopen_waiting = '0;
+    end else if (resets_low_previous) begin
+      reopen_waiting = '1;
+      reopen_edges = 0;
+    end else begin
+      reopen_edges++;
+    end
+    if (checks_on && (fab_in_tready & reopen_waiting) != '0) begin
+      if (fab_in_tready != reopen_waiting) begin
+        fail($sformatf("fab_in_tready %03h on fab_clk edge %0d after the release, every inbound port must reopen on the same edge (Interface, Resets)",
+                       fab_in_tready, reopen_edges));
+      end
+      reopen_count++;
+      reopen_first = (reopen_edges < reopen_first) ? reopen_edges : reopen_first;
+      reopen_last = (reopen_edges > reopen_last) ? reopen_edges : reopen_last;
+      reopen_waiting = '0;
+    end
+    resets_low_previous = !core_rst_n || !fab_rst_n;
 
     if (!fab_low && (fab_in_tvalid & ~fab_in_tready) != '0) begin
       inbound_waits++;
