@@ -1,12 +1,14 @@
 FORMAL_DIR := build/formal
 FORMAL_CSV ?= build/signoff/mscg_tile/mutants/mutants.csv
+FORMAL_TOP_CSV ?= build/signoff/yapok_mscg/mutants/mutants.csv
 FORMAL_TIMEOUT ?= 1800
 
 .PHONY: prove-mutants
 
-# the mutant's patch is generated from the csv into its own folder, with the rtl as gold
+# the mutant's patch is generated from the csv into its own folder, with the rtl as gold. a
+# mutant of the top's draw names the top's csv.
 formal_patch = rm -rf $(FORMAL_DIR)/mutant_$(1) && \
-  $(ROOT)/tests/formal/mutant_patch.py $(FORMAL_CSV) $(1) $(ROOT)/rtl $(FORMAL_DIR)/mutant_$(1)/rtl && \
+  $(ROOT)/tests/formal/mutant_patch.py $(if $(2),$(2),$(FORMAL_CSV)) $(1) $(ROOT)/rtl $(FORMAL_DIR)/mutant_$(1)/rtl && \
   ln -s $(ROOT)/rtl $(FORMAL_DIR)/mutant_$(1)/gold && \
   cp $(ROOT)/tests/formal/*.ys $(ROOT)/tests/formal/*.sv $(ROOT)/tests/formal/*.v $(ROOT)/tests/formal/*.sby $(FORMAL_DIR)/mutant_$(1)/
 
@@ -72,5 +74,9 @@ prove-mutants:
 	( $(call formal_prove,100) )
 	( $(call formal_task,100,shift_out_unit) )
 	( $(call formal_task,100,shift_out_tile) )
+	( $(call formal_patch,top_91,$(FORMAL_TOP_CSV)) )
+	$(call formal_control,top_91,fifo_out_90)
+	( $(call formal_patch,top_90,$(FORMAL_TOP_CSV)) )
+	( $(call formal_task,top_90,fifo_out_90) )
 	grep -H "SUCCESS\|FAIL" $(FORMAL_DIR)/mutant_*/mutant_*.log
 	grep -H "DONE" $(FORMAL_DIR)/mutant_*/*/logfile.txt $(TOP_RULES_DIR)/*/logfile.txt

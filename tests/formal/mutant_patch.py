@@ -8,7 +8,7 @@ import sys
 
 # each surviving mutant as a source edit on the line that mutants.csv names; the change text
 # must match exactly, so a new draw or an edited line stops the proof instead of proving
-# something else
+# something else. keys with the prefix top_ are mutants of the top's draw.
 EDITS = {
     # caught by the benches, the proofs must fail on it
     0: {
@@ -63,20 +63,46 @@ EDITS = {
         "move": ("      r1_shift_out <= shift_out;\n",
                  "  always_ff @(posedge core_clk) begin\n    r1_shift_out <= shift_out;\n  end\n\n"),
     },
+    # caught by the benches, the outbound fifo proof must fail on it
+    "top_91": {
+        "change": "'macro_valid & skid_valid & ~port_free' stuck at 0 in "
+                  "'read_issue | (macro_valid & skid_valid & ~port_free)', "
+                  "in the logic of u_fifo_out_7.macro_valid",
+        "old": "read_issue | (macro_valid & skid_valid & ~port_free)",
+        "new": "read_issue | 1'b0",
+    },
+    # skid_valid keeps the reset, so macro_valid gets a block of its own
+    "top_90": {
+        "change": "'!fab_rst_n' stuck at 0, in the logic of u_fifo_out_4.macro_valid",
+        "old": "if (!fab_rst_n || !running) begin",
+        "new": "if (!running) begin",
+        "block": ("      macro_valid <= 1'b0;\n"
+                  "      skid_valid <= 1'b0;\n"
+                  "    end else begin\n"
+                  "      macro_valid <= read_issue | (macro_valid & skid_valid & ~port_free);\n",
+                  "      macro_valid <= 1'b0;\n"
+                  "    end else begin\n"
+                  "      macro_valid <= read_issue | (macro_valid & skid_valid & ~port_free);\n"
+                  "    end\n"
+                  "    if (!fab_rst_n || !running) begin\n"
+                  "      skid_valid <= 1'b0;\n"
+                  "    end else begin\n"),
+    },
 }
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("csv")
-    parser.add_argument("number", type=int)
+    parser.add_argument("number")
     parser.add_argument("rtl")
     parser.add_argument("output")
     args = parser.parse_args()
 
-    if args.number not in EDITS:
+    key = int(args.number) if args.number.isdigit() else args.number
+    if key not in EDITS:
         sys.exit(f"mutant {args.number}: has no edit")
-    edit = EDITS[args.number]
+    edit = EDITS[key]
 
     # a rerun can number the control draw differently, so the row is found by its change text
     rows = [row for row in csv.DictReader(open(args.csv))
@@ -84,7 +110,7 @@ def main():
     if len(rows) != 1:
         sys.exit(f"mutant {args.number}: {len(rows)} rows of the csv hold the edit's change text")
     row = rows[0]
-    if int(row["number"]) != args.number:
+    if row["number"] != args.number.removeprefix("top_"):
         print(f"mutant {args.number} is number {row['number']} of this draw", file=sys.stderr)
 
     match = re.match(r"rtl/(\S+\.sv):(\d+): (.*)$", row["change"])
@@ -95,6 +121,14 @@ def main():
         sys.exit(f"mutant {args.number}: {name}:{line} does not hold '{edit['old']}' once")
     mutated = list(source)
     mutated[line - 1] = source[line - 1].replace(edit["old"], edit["new"])
+
+    # the lines below the edited one are replaced as a whole
+    if "block" in edit:
+        old, new = edit["block"]
+        count = len(old.splitlines())
+        if "".join(mutated[line:line + count]) != old:
+            sys.exit(f"mutant {args.number}: {name}:{line + 1} does not begin the block of the edit")
+        mutated[line:line + count] = new.splitlines(keepends=True)
 
     # a register taken out of its enabled block gets its own block behind it
     if "move" in edit:
