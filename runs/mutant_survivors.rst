@@ -323,3 +323,194 @@ which also held the status and ingress port changes of the same period. Both ben
 together may take. Top mutant 93 holds ``u_fma_p``'s rank-1 multiplicand register loading while the
 unit is held, and that unit's first operand is zeta, which changes only while a command or the
 recursion forces the enable on, so it was not pursued further here.
+
+Survivors of the top's draw at commit ecedcb3
+---------------------------------------------
+
+The sign-off run of commit ecedcb3 (``signoff run signoff/yapok_mscg.toml --only
+design,bench,coverage,mutants``, 1,505 s) passed its bars with 29 of 30 in the general draw and 16
+of 20 in the control draw, where the command proved mutant 105 equivalent. Each of the five survivors
+was applied by hand to a scratch copy of ``rtl/``, limited to its own instance, and the twelve runs
+were repeated on it with every top-level output printed on each edge of its clock. The printed
+outputs were compared with those of the unmutated RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 20 30
+
+   * - Mutant
+     - Change
+     - Outputs changed in the twelve runs
+     - Outcome
+   * - 20
+     - a NaN divisor takes the seed of an infinite one in tile 3
+     - none
+     - cannot reach an output, proven as tile mutant 12
+   * - 90
+     - ``macro_valid`` of outbound FIFO 4 is not cleared by ``fab_rst_n``
+     - none
+     - equivalent, proven
+   * - 94
+     - the rank-1 multiplicand of tile 3's p unit loads while the unit is held
+     - none
+     - cannot reach an output, by reasoning
+   * - 107
+     - inbound FIFO 2 goes from CLEAR to SETTLE while the clear request is still high
+     - ``fab_in_tready[2]`` in ``fab_reset`` and ``resets``
+     - caught by a new bench check
+   * - 108
+     - ``residual_valid`` of tile 9 is not cleared by the core reset
+     - none
+     - cannot reach an output, by reasoning
+
+Inbound clear handshake (107)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From CLEAR with the request still high, the mutant moves to SETTLE, and SETTLE returns to CLEAR while
+the request stays high. The acknowledge is the registered ``fabric_state_next == FABRIC_CLEAR``, so it
+toggles on every ``fab_clk`` edge instead of staying high until the request falls. The core side still
+ends its clear on a high sample, but when its synchronizer first samples a low half it ends the clear
+one ``core_clk`` cycle later, and ``fab_in_tready[2]`` then rises 1 or 2 ``fab_clk`` edges after the
+other eleven. In the unmutated RTL the twelve ports always rise on the same edge after a reset,
+because they run the same handshake from one clear request.
+
+The Resets section of the interface chapter now states this rule, with the note that metastability
+can set the ports apart in silicon. The bench's ``fab_clk`` monitor counts edges from the first edge
+that sees both resets high, and fails a run unless every port rises on the edge on which the first
+one rises. It adds one vector comparison per edge. On the scratch copy with the mutant,
+``fab_reset`` failed after its first fabric reset alone, and ``resets`` failed too:
+
+.. code-block:: text
+
+   ERROR run fab_reset, time 342000, core cycle 342, fab cycle 377: fab_in_tready ffb on fab_clk edge 12 after the release, every inbound port must reopen on the same edge (Interface, Resets)
+   ERROR run resets, time 579000, core cycle 578, fab cycle 637: fab_in_tready ffb on fab_clk edge 11 after the release, every inbound port must reopen on the same edge (Interface, Resets)
+
+Without the mutant, every run passed and printed the edges on which the ports reopened, for example:
+
+.. code-block:: text
+
+   run core_reset: the inbound ports reopened together after 5 resets, on fab_clk edge 11 to 12 after the release
+   run fab_reset: the inbound ports reopened together after 4 resets, on fab_clk edge 11 to 12 after the release
+   run resets: the inbound ports reopened together after 129 resets, on fab_clk edge 10 to 12 after the release
+
+Outbound word flag (90)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``macro_valid`` is cleared by ``!fab_rst_n || !running``. The first edge of a fabric reset also puts
+the state in PARKED, so ``running`` is low from that edge on, and it stays low for at least two
+more edges, since the state returns to RUN only through CLEAR. Without the reset term, the flag can
+therefore stay set for one cycle only, and in that cycle it reaches ``read_issue``, its own next
+value, ``skid_valid`` and ``fab_out_tvalid`` only through terms that ``running`` or the reset
+gates.
+
+``tests/formal/fifo_out_90.sby`` proves this on two copies of ``mscg_fifo_out`` with free inputs.
+The macro is cut out, so its read word is a free input that both copies share and its read pins are
+compared. The core side is cut off, so its request, clear flag and write pointer are shared free
+inputs as well, and the fabric side runs on ``fab_clk`` alone. Every ``fab_clk`` register is
+compared except the mutated flag, which is compared as ``macro_valid & running``
+(``tests/formal/fifo_out_probe.sv``). The fabric side reaches the core side only through
+``read_gray`` and the acknowledge, two of the compared registers, so both core sides see the same
+inputs. The k-induction of depth 16 with yices passes in under a second. As a control, caught
+mutant 91 of the same draw (the hold term of the same flag stuck at 0) must fail the task, and it
+fails at step 8. ``tests/formal/mutant_patch.py`` takes both from the top's ``mutants.csv``
+(``FORMAL_TOP_CSV``) under the names ``top_90`` and ``top_91``.
+
+Rank-1 multiplicand of the p unit (94)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The results above list the same change as mutant 93 of an earlier draw. The p unit's first operand
+is ``zeta`` in every operation, element or recursion, so the mutated register differs from the
+unmutated one only after ``zeta`` has changed over an edge on which the unit was held. The unit is
+held only during a stall outside a recursion, because ``recursion_active`` forces its enable.
+``zeta`` changes only on a command, at the end of a recursion and on a core reset. The top proof
+above shows that no command and no recursion meets an element in a tile, and a core reset clears
+every valid bit. An element therefore never stands in rank 1 with another ``zeta`` than the one it
+was issued with, and a recursion's operations never stand there over a held edge. Only a result that
+belongs to no element and no recursion step can change. Such a result reaches ``vout_data`` and the
+outbound FIFO's write register, but no macro write, because the write enable needs a valid bit, and
+it reaches no coefficient, because ``commit_update`` takes the result only at the recursion's own
+step. This is reasoning, not a proof. The marked-operation proofs of tile mutant 100 would cover it
+with a marker for a held edge on which the first operand changed, and that has not been done.
+
+Residual valid bit of tile 9 (108)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without the core reset term, ``residual_valid`` takes ``bcast_valid`` on the first reset edge if
+the tile is not held, and keeps its value if it is. On that edge the hold registers are set to load,
+and the spine clears ``bcast_valid``, so the second reset edge clears the bit in both designs. The
+reset synchronizer clears its flops asynchronously and needs two edges to release, so the tiles see
+at least two reset edges in functional mode. Between the two edges the bit reaches only
+``issue_valid``, which ``pair_valid`` holds at 0 from the first edge, and ``element_busy``, which
+only the reset ``stat_busy`` register of the recursion takes. With ``scan_mode`` at 1 the
+synchronizer is bypassed, and a reset port low across one edge only would let ``stat_busy`` rise
+for one cycle after the reset. The Resets section of the interface chapter requires 16 cycles in
+every mode, so under the specification the mutant cannot reach an output. This is reasoning, not a
+proof.
+
+Reciprocal seed (20)
+~~~~~~~~~~~~~~~~~~~~
+
+Top mutant 20 makes the change of tile mutant 12 in tile 3, so the two proofs of mutant 12 above
+apply to it. ``rtl/mscg_recursion.sv``, ``rtl/mscg_recip_seed.sv`` and the rest of the tile are
+unchanged since those proofs were run. The top has changed since, in the inbound FIFO's clear and
+reset handling and in the fabric sides' reset synchronizer, and the top proof keeps the core sides
+of the inbound FIFOs, so ``make prove-mutants`` was run again on this RTL.
+
+``signoff run signoff/mscg_tile.toml --only mutants`` on this tree passed in 621 s with the tile's
+survivors unchanged (2, 12, 18 and 25, and 99 of the control draw, with mutant 9 proved equivalent by
+the command). With its ``mutants.csv`` as ``FORMAL_CSV`` and the top's below as ``FORMAL_TOP_CSV``,
+``make prove-mutants`` took 688 s on the tree of this change and ended without an error. The proof
+on the top passed in 5 s, and its controls failed at step 18 (spine) and step 15 (ingress). Both
+proofs of mutant 12 passed, and the caught mutants 0 and 1 failed at steps 1, 17 and 18, as before,
+so the argument still holds for top mutant 20. The same run holds the task of mutant 90, which
+passed, and its control 91, which failed at step 8. These are its last lines, shortened to the
+folder below ``build/formal``.
+
+.. code-block:: text
+
+   mutant_0/shift_out_unit/logfile.txt:SBY 13:25:46 [shift_out_unit] DONE (FAIL, rc=2)
+   mutant_1/recursion_12/logfile.txt:SBY 13:25:49 [recursion_12] DONE (FAIL, rc=2)
+   mutant_1/shift_out_tile/logfile.txt:SBY 13:28:17 [shift_out_tile] DONE (FAIL, rc=2)
+   mutant_100/mutant_100/logfile.txt:SBY 13:30:27 [mutant_100] DONE (PASS, rc=0)
+   mutant_100/shift_out_tile/logfile.txt:SBY 13:36:27 [shift_out_tile] DONE (PASS, rc=0)
+   mutant_100/shift_out_unit/logfile.txt:SBY 13:33:09 [shift_out_unit] DONE (PASS, rc=0)
+   mutant_12/recursion_12/logfile.txt:SBY 13:29:54 [recursion_12] DONE (PASS, rc=0)
+   mutant_top_90/fifo_out_90/logfile.txt:SBY 13:36:29 [fifo_out_90] DONE (PASS, rc=0)
+   mutant_top_91/fifo_out_90/logfile.txt:SBY 13:36:28 [fifo_out_90] DONE (FAIL, rc=2)
+   top_rules/top_rules_ingress_control/logfile.txt:SBY 13:25:27 [top_rules_ingress_control] DONE (FAIL, rc=2)
+   top_rules/top_rules_proof/logfile.txt:SBY 13:25:33 [top_rules_proof] DONE (PASS, rc=0)
+   top_rules/top_rules_spine_control/logfile.txt:SBY 13:25:17 [top_rules_spine_control] DONE (FAIL, rc=2)
+
+Results of this draw
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/yapok_mscg.toml --only design,bench,coverage,mutants -j 2`` on the bench of
+commit 211e23a passed, its four checks taking 1,595 s. The twelve runs passed, coverage stayed at
+99.6% of lines and 99.5% of branches, and mutant 107 was caught by ``fab_reset`` with the error line
+shown above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit ecedcb3
+     - With the new check
+   * - general draw
+     - 29 of 30 (survivor 20)
+     - 29 of 30 (survivor 20)
+   * - control draw
+     - 16 of 20, 105 equivalent (survivors 90, 94, 107, 108)
+     - 18 of 20, 105 equivalent (survivors 90, 94)
+   * - ``rtl_simulation_s``
+     - 38.9 s
+     - 28.3 s
+
+The new control draw no longer holds mutant 108 of tile 9. Numbers 108 and 109 now name the former
+109 and 110, and 110 is a new mutant (``u_tile_6.u_fma_x.enable`` stuck at 0 for ``r2_sum``), all
+three caught. The reasoning above on the former 108 still stands. The simulation time depends on the
+load of the machine. The twelve runs of a scratch build with and without the check, run one after
+the other twice, took 27.0 to 29.2 s of user time either way, so the check adds no measurable time.
+
+Mutants 94 and 108 remain open as proofs, since they rest on reasoning only. The check of the inbound
+ports has not been run on the gate-level netlists, which the sign-off's gate-level runs will do. The
+command still reports 20, 90 and 94 as survivors, because its own proof does not decide them.

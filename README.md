@@ -39,7 +39,7 @@ sign-off's own extraction.
 | recursion bound | 60 cycles | 49 cycles (`bench_recursion_cycles`), on RTL and in the gate-level runs of both final netlists | both sign-offs | met |
 | gate-level runs | every run from random starts | 24 of 24 at both levels | both sign-offs | met |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.6% and 99.5% | both sign-offs | met |
-| mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and one proved equivalent, 19 of 20; top 29 of 30, 16 of 20 and one proved equivalent; tile survivors 2, 18, 25, 12 and 100 proven equivalent (`make prove-mutants`, `runs/mutant_survivors.rst`) | both sign-offs | met |
+| mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and one proved equivalent, 19 of 20; top 29 of 30, 18 of 20 and one proved equivalent (`--only` run with the inbound reopen check); tile survivors 2, 18, 25, 12 and 100 and top survivor 90 proven equivalent (`make prove-mutants`, `runs/mutant_survivors.rst`) | both sign-offs | met |
 | FMA against the host `fmaf` | bit-exact | 40,133 of 40,133 vectors | `make check-fma`, CI | met |
 | setup, tile | no negative slack | +15.8 ps | tile sign-off | met |
 | hold, tile | no negative slack | +8.3 ps | tile sign-off | met |
@@ -115,7 +115,7 @@ The checks are
 `check-gate-enables` and `handoff`. It runs outside CI. `make handoff` writes the
 hand-off views of both levels into `build/handoff`, `make check-gate-enables` checks that no input
 port reaches a clock gate's enable, and `make prove-mutants` runs the equivalence proofs of the
-tile's surviving mutants. The stages of a level are built
+surviving mutants of the tile and of the top's outbound FIFO. The stages of a level are built
 with the targets in `flow/tile.mk` and `flow/top.mk`.
 
 ## Open items
