@@ -5,8 +5,8 @@
 #
 # Each swap is kept only when it helps the class it was made for and leaves no other check through
 # the cell worse than its target: setup first (LVT to SLVT on the worst paths), then hold (SLVT to
-# LVT on hold paths with setup slack to spare, then the capture clock's padding buffers to SLVT),
-# then data slew (drivers of pins over the limit to SLVT). The parasitics come from
+# LVT on hold paths with setup slack to spare, then the capture clock's padding buffers to SLVT,
+# then the launch clock's buffers to LVT), then data slew (drivers of pins over the limit to SLVT). The parasitics come from
 # top_eco_extract.tcl, read for each corner.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -340,6 +340,82 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   }
 }
 
+# Hold that neither the data path nor the capture clock can mend, such as a scan hop between two
+# clock zones with no cell on its wire: the launch clock is taken later by swapping a clock buffer
+# between the launching register and its clock gate or tap from SLVT to LVT, nearest the register
+# first. A swap is kept when the endpoint's hold improves and, over every register below the
+# buffer, setup at the outputs and hold at the data inputs stay at their floors.
+proc eco_launch_buffers { path_end } {
+  set buffers {}
+  set cell [get_cells -of_objects [get_property $path_end startpoint]]
+  set pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+  while { [llength $pin] == 1 } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      break
+    }
+    set inst [get_cells -of_objects $driver]
+    if { ![regexp {^BUF.*_ASAP7_75t_SL$} [eco_master $inst]] } {
+      break
+    }
+    lappend buffers [get_full_name $inst]
+    set pin [get_pins -quiet -of_objects $inst -filter "direction == input"]
+  }
+  return $buffers
+}
+
+set swaps(launch) 0
+for { set round 1 } { $round <= $max_rounds } { incr round } {
+  set kept 0
+  set cases {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $hold_target -sort_by_slack] {
+    lappend cases [list [get_full_name [get_property $path_end endpoint]] \
+                     [eco_launch_buffers $path_end]]
+  }
+  foreach case $cases {
+    lassign $case endpoint_name buffers
+    set endpoint [get_pins $endpoint_name]
+    foreach buffer $buffers {
+      if { [get_property $endpoint slack_min] >= $hold_target } {
+        break
+      }
+      set old [eco_master [get_cells $buffer]]
+      set twin [eco_twin $old L]
+      if { $twin eq "" } {
+        continue
+      }
+      lassign [eco_clock_sinks [get_cells $buffer]] inputs outputs
+      set hold0 [get_property $endpoint slack_min]
+      set setup0 [eco_pin_slack $outputs slack_max]
+      set capture_hold0 [eco_pin_slack $inputs slack_min]
+      replace_cell [get_cells $buffer] $twin
+      set hold1 [get_property $endpoint slack_min]
+      set setup1 [eco_pin_slack $outputs slack_max]
+      set capture_hold1 [eco_pin_slack $inputs slack_min]
+      if { $hold1 > $hold0 + 0.05 && $setup1 >= min($setup0, $setup_target)
+           && $capture_hold1 >= min($capture_hold0, $hold_target) } {
+        incr kept
+        incr swaps(launch)
+        puts "eco launch: $buffer $old to LVT for $endpoint_name, hold [format %.1f $hold0] to\
+          [format %.1f $hold1] ps; [llength $outputs] register outputs below, setup\
+          [format %.1f $setup0] to [format %.1f $setup1] ps, their inputs' hold\
+          [format %.1f $capture_hold0] to [format %.1f $capture_hold1] ps"
+      } else {
+        replace_cell [get_cells $buffer] [lindex [get_lib_cells */$old] 0]
+      }
+    }
+  }
+  eco_report "launch round $round ($kept swaps)"
+  if { $kept == 0 } {
+    break
+  }
+}
+
 # data slew: drivers of the nets that hold pins over the limit
 proc eco_slew_violators {} {
   sta::redirect_string_begin
@@ -392,7 +468,8 @@ for { set round 1 } { $round <= $max_rounds } { incr round } {
   }
 }
 
-puts "eco swaps: setup $swaps(setup), hold $swaps(hold), clock $swaps(clock), slew $swaps(slew)"
+puts "eco swaps: setup $swaps(setup), hold $swaps(hold), clock $swaps(clock), launch $swaps(launch),\
+  slew $swaps(slew)"
 eco_report after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
