@@ -514,8 +514,10 @@ the power that the macro's typical model gives for the workload (5.8 mW), so its
 8.3 mW per macro and are estimates.
 
 Cells are LVT, with SLVT on critical paths, up to 32% of the cells at each level. Flip-flops stay LVT,
-and only the LVT and SLVT libraries are loaded. Every clock buffer of the top's tree is SLVT: the
+and only the LVT and SLVT libraries are loaded. The clock buffers of the top's tree are SLVT: the
 tree builder's buffers below the taps, the trunk, the taps, the pads and the macro clock buffers.
+The post-route stage swaps a clock buffer below a clock gate to LVT only where a hold miss needs a
+later launch clock (two buffers of update channel 8's gated clock in the current layout).
 
 Resets
 ------

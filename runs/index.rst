@@ -139,6 +139,16 @@ extraction. Hold, overflow and DRC are given once the run reaches the stage that
      - 0 (26 with the flow of 31915dc)
      - 0 (router)
      - not run
+   * - :doc:`top_route_6`
+     - 9b15922 (RTL), 878a91f (post-route stage)
+     - ``yapok_mscg``
+     - GDS and sign-off
+     - +11.0
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 7,949 (top's own cells)
 
 The surviving mutants of the FMA units, and the test that now catches the top's anticipator
 mutant, are recorded in :doc:`mutant_survivors`, which has no layout figures.
