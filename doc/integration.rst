@@ -6,20 +6,19 @@ engine, which drives its west ports on ``core_clk``, and is joined to the networ
 its north ports on ``fab_clk``. The 12 tiles (``mscg_tile``) and the 24 ``fakeregfile_128x64``
 macros are placed inside it. The behaviour at the ports is specified in the interface chapter.
 
-The views and figures below are those of release 1.0, the layout that ``make signoff`` built from a
-clean clone of commit 01ae4a1 (the release run, 06:55 to 11:51 UTC on 2026-12-24), on which both
-levels give ``SIGNOFF PASS``. The release note lists what stays open.
+The views and figures below are those of the sixth layout, built by the steps of ``make signoff``
+with the RTL of 9b15922 and the flow of 878a91f (the layout run, 11:44 to 17:40 UTC on 2026-12-25),
+on which both levels give ``SIGNOFF PASS``. The README lists what stays open.
 
 Run figures
 -----------
 
 Every figure that the layout sets is kept in the table below, so that a new run changes this table
-only. "Sign-off" is the release run's ``signoff run`` of the level named. "Flat clock runs" are the
+only. "Sign-off" is the layout run's ``signoff run`` of the level named. "Flat clock runs" are the
 project's clock tree script on the netlists and parasitics of both sign-off runs, linked flat, one
-session a corner: ``make clock-figures``, with the flat scripts of commit 1922eec, on the release
-run's outputs at 14:43 UTC on 2026-12-24. Its slow corner equals ``make check-clocks`` of the
-release run. "Scan run" is ``make check-scan-top`` and "hand-off" is ``make handoff``, both inside
-the release run.
+session a corner: ``make clock-figures`` at 878a91f on the layout run's outputs. Its slow corner
+equals ``make check-clocks`` of the layout run. "Scan run" is ``make check-scan-top`` and "hand-off"
+is ``make handoff``, both at 878a91f on the layout run's outputs.
 
 Corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V) and fast (FF). Figures that rest on the
 typical-only ``fakeregfile_128x64`` model are marked as estimates.
@@ -32,13 +31,13 @@ typical-only ``fakeregfile_128x64`` model are marked as estimates.
      - Value
      - Run
    * - ``core_clk`` reference arrival of the port budgets (mean of the port registers)
-     - slow 494.9 ps, typical 393.0 ps, fast 341.3 ps
+     - slow 492.0 ps, typical 391.7 ps, fast 340.8 ps
      - top sign-off
    * - ``fab_clk`` reference arrival of the port budgets
-     - slow 246.8 ps, typical 197.2 ps, fast 172.4 ps
+     - slow 236.3 ps, typical 188.6 ps, fast 164.6 ps
      - top sign-off
    * - largest distance of a func-mode port register from that arrival
-     - ``core_clk`` 12.7, 12.4, 11.8 ps, ``fab_clk`` 17.7, 18.9, 20.0 ps (slow, typical, fast)
+     - ``core_clk`` 9.2, 10.4, 12.7 ps, ``fab_clk`` 18.6, 14.5, 13.0 ps (slow, typical, fast)
      - top sign-off
    * - ``core_clk`` insertion delay, latest register of tiles and top
      - slow 562.5 ps, typical 445.9 ps, fast 387.5 ps
@@ -61,29 +60,29 @@ typical-only ``fakeregfile_128x64`` model are marked as estimates.
        ``fab_clk`` slow 78.1 to 253.2 ps, typical 65.2 to 210.0 ps, fast 57.5 to 189.2 ps
      - hand-off
    * - worst setup slack in func mode
-     - slow +2.7 ps (``fab_out_tready[1]`` to the skid register of outbound FIFO 1), typical
-       +100.2 ps, fast +143.5 ps
+     - slow +11.0 ps (``u_spine/bcast_abort`` to the ingress skid counter), typical +123.1 ps,
+       fast +163.9 ps
      - top sign-off
    * - worst hold slack in func mode
-     - slow +4.9 ps, typical +12.8 ps, fast +2.1 ps; at the ``ingress_data`` registers +32.0,
-       +25.5 and +17.0 ps
+     - slow +10.0 ps, typical +13.1 ps, fast +0.6 ps (a scan hop from update channel 8 to
+       channel 5)
      - top sign-off
    * - static drop, tile
      - VDD 0.396%, VSS 0.379%
      - tile sign-off
    * - static drop, top (estimate)
-     - VDD 1.669%, VSS 1.631%
+     - VDD 1.667%, VSS 1.418%
      - top sign-off
    * - static drop, tile and top added (estimate)
-     - VDD 2.065%, VSS 2.010%
-     - ``make check-drop`` in the release run
+     - VDD 2.063%, VSS 1.797%
+     - ``make check-drop`` in the layout run
    * - power on the workload, typical corner (estimate)
-     - 449.7 mW, of which the tiles take 182.8 mW (15.23 mW each), the FIFO macros 199.5 mW and the
-       top's own cells 67.4 mW
+     - 449.3 mW, of which the tiles take 182.8 mW (15.23 mW each), the FIFO macros 199.3 mW and the
+       top's own cells 67.2 mW
      - top sign-off
    * - scan chain lengths
-     - 1,214 flops in each of chains 0 to 23, and 2,671, 2,671, 2,099 and 2,098 flops in chains 24
-       to 27, so 34,478 flops on ``core_clk`` and 4,197 on ``fab_clk``
+     - 1,214 flops in each of chains 0 to 23, and 2,671, 2,671, 2,106 and 2,105 flops in chains 24
+       to 27, so 34,478 flops on ``core_clk`` and 4,211 on ``fab_clk``
      - scan run
 
 Clocks
@@ -120,9 +119,11 @@ rated periods below, in both modes and at any phase between the two clocks.
      -
 
 Insertion delay counts from the clock port to the latest register, with the port's driver and the
-5% late derate. At the slow corner the built ``core_clk`` tree reaches 562.5 ps, under its limit of
-595 ps and 42.5 ps over the plan's 520 ps, with 59.8 ps of skew, and ``fab_clk`` reaches 286.1 ps
-(see Run figures).
+5% late derate. At the slow corner the built ``core_clk`` tree reaches 552.1 ps, under its limit of
+595 ps and 32.1 ps over the plan's 520 ps, with 53.2 ps of skew among the registers, and ``fab_clk``
+reaches 270.1 ps (see Run figures). The FIFO macros' clock pins lead the registers for the macros'
+hold, so the skew over every sink of ``core_clk`` is 336.7 ps, over the 100 ps limit, which is not
+met.
 
 The port budgets count from the mean clock arrival at the block's port registers, which sign-off
 takes at each corner. The kernel engine's registers on the west streams must therefore be clocked
@@ -203,14 +204,15 @@ of their group.
      - 4,000 ps on each clock, with hold check
      - kernel engine, fabric port
 
-In the release run every port path meets its budget at every corner. The tightest is
-``fab_out_tready``, whose path to the skid registers of the outbound FIFOs has 2.7 ps of setup slack
-at the slow corner, so the fabric port must keep to its 450 ps. In func mode the reset ports are
+In the layout run every port path meets its budget at every corner. The tightest are a tile's scan
+output (``scan_out[19]``, 18.3 ps of setup slack at the slow corner) and ``fab_out_tready``, whose
+path to the skid registers of the outbound FIFOs has 18.7 ps, so the fabric port must keep to its
+450 ps. In func mode the reset ports are
 asserted asynchronously and released through synchronizers, so their paths inside the block are
 bounded by 909 ps from the port and have no hold check. In shift mode the constraints and the
 hand-off SDC time both resets from both shift clocks with a 4,000 ps input delay and a hold check.
 
-In the release run's LEF the west pins lie at the height of the spine. From south to north they are the status group
+In the layout run's LEF the west pins lie at the height of the spine. From south to north they are the status group
 (y = 116.2 to 132.1 um), ``core_clk``, ``core_rst_n``, ``scan_en`` and ``scan_mode`` (133.0 to
 134.5 um), and the ingress group (135.4 to 151.3 um). The scan ports of each tile row lie beside the
 row's lower half, and those of the top's own chains beside the logic row, over y = 5.3 to 277.4 um.
@@ -318,10 +320,10 @@ Test
 The block has full scan with 28 chains, each in one clock domain, so no lockup latch is needed.
 Chain ``2t + c`` is chain ``c`` of tile ``t``. Chains 24 and 25 hold the top's ``core_clk``
 registers and chains 26 and 27 its ``fab_clk`` registers. The chain lengths are in the run figures:
-38,675 scan flops in all, and a full load takes 2,671 shift cycles, the longest chain. Chains 24 to
-26 invert between ``scan_in`` and ``scan_out`` and the others do not, because the scan flop of the
-kit has only an inverted output. ``make check-scan-top`` shifted every chain of the release netlist
-(44,083 shift cycles in all), and every chain passed with the length and sense given here.
+38,689 scan flops in all, and a full load takes 2,671 shift cycles, the longest chain. Chains 24,
+25 and 27 invert between ``scan_in`` and ``scan_out`` and the others do not, because the scan flop of
+the kit has only an inverted output. ``make check-scan-top`` shifted every chain of the layout run's
+netlist (44,097 shift cycles in all), and every chain passed with the length and sense given here.
 
 In shift mode both clocks run at 10 ns (100 MHz), and ``scan_en`` and ``scan_mode`` are held at 1.
 ``scan_in`` is launched and ``scan_out`` sampled with the 4,000 ps budgets of the port timing table.
@@ -373,8 +375,8 @@ and the pin positions of the top's LEF are those given under Port timing.
        instances, not the outline, which the LEF gives.
      - the tile's view of the same corner, and the macro's typical Liberty at every corner
    * - ``mscg_tile_CORNER.lib``
-     - timing model of the tile at each corner, as the top was timed with it. In this release its
-       input pins carry no transition limit (see the release note).
+     - timing model of the tile at each corner, as the top was timed with it, with a 300 ps
+       transition limit on every data input pin
      - tile's final database
    * - ``yapok_mscg_CORNER.spef``, ``mscg_tile_CORNER.spef``
      - parasitics of each level's own nets, for timing the chip with the netlists. The tile's file

@@ -94,14 +94,17 @@ lock,design,bench,coverage` on the tile and runs the four-state reset simulation
 the tile through placement and writes its views, takes the top to its floorplan, runs `signoff run
 --early` on the placed tile and on the top's floorplan, and holds the placed tile and the top's
 floorplan to the floorplan, scan and layout targets. On the floorplan the top's scan chains, the
-supply pins of its standard cells, its SLVT share and its utilization are reported as not run. Its
+supply pins of its standard cells, its SLVT share and its utilization are reported as not run. The
+second lane also runs `make check-reset-cones`. Its
 last line is `N passed, N failed`. On a clean clone of a1a98fc with `CI_THREADS=8` it passed all 13
 steps in 13 minutes (768 s), against 38 minutes for 51207cd with every step in sequence and the top
 placed (`runs/ci_time.rst`); on a clean clone of 227cd2a with `CI_THREADS=6`, beside a layout run on
 eight threads, it passed all 13 in 23 minutes, on a clean clone of 19a55f8 with `CI_THREADS=8`
 in 13 min 25 s, on a clean clone of c788bd5 with `CI_THREADS=6`, beside a sign-off run on
 eight threads, in 23 min 28 s, and on a clean clone of af436ed with `CI_THREADS=6`, beside a
-detailed route on eight threads, in 22 min 37 s.
+detailed route on eight threads, in 22 min 37 s. With `make check-reset-cones` added it has 14
+steps, and on a clean clone of 878a91f with `CI_THREADS=6`, beside the flat checks of the layout
+run, it passed all 14 in 24 min 15 s.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs `signoff run` on each level
 and then the project's own checks on the final netlists. In the run of the current layout, on eight
