@@ -7,7 +7,7 @@ its north ports on ``fab_clk``. The 12 tiles (``mscg_tile``) and the 24 ``fakere
 macros are placed inside it. The behaviour at the ports is specified in the interface chapter.
 
 The views and figures below are those of the sixth layout, built by the steps of ``make signoff``
-with the RTL of 9b15922 and the flow of 878a91f (the layout run, 11:44 to 17:40 UTC on 2026-12-25),
+with the RTL of 9b15922 and the flow of 878a91f (the layout run, 11:44 to 18:11 UTC on 2026-12-25),
 on which both levels give ``SIGNOFF PASS``. The README lists what stays open.
 
 Run figures
@@ -40,24 +40,29 @@ typical-only ``fakeregfile_128x64`` model are marked as estimates.
      - ``core_clk`` 9.2, 10.4, 12.7 ps, ``fab_clk`` 18.6, 14.5, 13.0 ps (slow, typical, fast)
      - top sign-off
    * - ``core_clk`` insertion delay, latest register of tiles and top
-     - slow 562.5 ps, typical 445.9 ps, fast 387.5 ps
+     - slow 552.1 ps, typical 442.5 ps, fast 385.2 ps
      - flat clock runs
    * - ``core_clk`` registers, earliest to latest
-     - slow 502.6 to 562.5 ps, typical 395.7 to 445.9 ps, fast 336.8 to 387.5 ps
+     - slow 498.8 to 552.1 ps, typical 396.2 to 442.5 ps, fast 337.6 to 385.2 ps
      - flat clock runs
-   * - ``core_clk`` skew across tiles and top
-     - slow 59.8 ps, typical 50.2 ps, fast 50.7 ps
+   * - ``core_clk`` skew across tiles and top, registers alone
+     - slow 53.2 ps, typical 46.3 ps, fast 47.5 ps
+     - flat clock runs
+   * - ``core_clk`` skew over every sink, macro clock pins included (limit 100 ps, not met)
+     - slow 336.7 ps, typical 271.0 ps, fast 235.9 ps
      - flat clock runs
    * - ``fab_clk`` registers, earliest to latest
-     - slow 244.6 to 286.1 ps, typical 193.1 to 233.5 ps, fast 166.4 to 207.7 ps
+     - slow 234.4 to 270.1 ps, typical 187.0 to 218.3 ps, fast 162.3 to 192.7 ps
      - flat clock runs
    * - clock pins of the FIFO macros
-     - ``core_clk`` slow 220.4 to 471.1 ps, typical 174.6 to 389.7 ps, fast 151.5 to 348.0 ps;
-       ``fab_clk`` slow 90.9 to 225.0 ps, typical 67.9 to 188.1 ps, fast 55.9 to 168.7 ps
+     - ``core_clk`` slow 215.4 to 450.9 ps, typical 171.5 to 370.9 ps, fast 149.3 to 330.2 ps;
+       ``fab_clk`` slow 89.6 to 210.7 ps, typical 66.9 to 176.6 ps, fast 54.9 to 158.9 ps
      - flat clock runs
    * - clock tree path of the top's Liberty views, rising edge, minimum to maximum
-     - ``core_clk`` slow 178.8 to 509.6 ps, typical 145.2 to 407.6 ps, fast 128.5 to 356.9 ps.
-       ``fab_clk`` slow 78.1 to 253.2 ps, typical 65.2 to 210.0 ps, fast 57.5 to 189.2 ps
+     - ``core_clk`` slow 179.4 to 501.1 ps, typical 145.4 to 230.1 ps, fast 128.6 to 205.6 ps.
+       ``fab_clk`` slow 70.6 to 238.7 ps, typical 56.2 to 195.7 ps, fast 48.9 to 174.9 ps. The
+       typical and fast maxima of ``core_clk`` lie below the flat register latencies, and the
+       cause has not been found
      - hand-off
    * - worst setup slack in func mode
      - slow +11.0 ps (``u_spine/bcast_abort`` to the ingress skid counter), typical +123.1 ps,
@@ -129,8 +134,8 @@ The port budgets count from the mean clock arrival at the block's port registers
 takes at each corner. The kernel engine's registers on the west streams must therefore be clocked
 at the ``core_clk`` reference arrival of the run figures, and the fabric port's registers at the
 ``fab_clk`` reference arrival, at every corner. The constraints name one register's clock pin as
-the reference for each clock: ``u_fifo_out_8/u_sync_read_pointer/q[0]`` for ``core_clk`` and
-``u_fifo_out_5/remaining_one`` for ``fab_clk`` in the hand-off SDC.
+the reference for each clock: ``u_spine/write_count_q[0][16]`` for ``core_clk`` and
+``g_shift_10.u_fifo_in_10/in_data_q[43]`` for ``fab_clk`` in the hand-off SDC.
 
 A chip tree builder that reads the top's Liberty views sees the block's clock pins with the clock
 tree paths of the run figures. They are taken without the port's driver and derate, and their
@@ -339,11 +344,9 @@ Hand-off views
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final databases of both
 levels. ``manifest.txt`` lists every file with its size and SHA-256 sum and the commit of the
-checkout that wrote it. The release run wrote the folder at its end, and its manifest names commit
-01ae4a1 and 22 files. The folder was read through after the run: the top's GDS holds 12 instances
-of ``mscg_tile`` with the tile's full layout and 24 empty ``fakeregfile_128x64`` cells, the two
-netlists hold one module each, the three SPEF files of each level differ only in their date line,
-and the pin positions of the top's LEF are those given under Port timing.
+checkout that wrote it. The layout run wrote the folder at its end, and its manifest names commit
+878a91f, with uncommitted changes, and 22 files. The changes were the run's own outputs in
+``runs/`` (the layout picture and the recorded sign-off figures), which 79968c2 commits.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +374,7 @@ and the pin positions of the top's LEF are those given under Port timing.
      - final databases
    * - ``yapok_mscg_CORNER.lib``
      - timing model of the top at the slow, fast and typical corners, for timing the chip with the
-       block as one cell (estimate). Its ``area`` (59,286 um2) is the area of the placed
+       block as one cell (estimate). Its ``area`` (59,308 um2) is the area of the placed
        instances, not the outline, which the LEF gives.
      - the tile's view of the same corner, and the macro's typical Liberty at every corner
    * - ``mscg_tile_CORNER.lib``
