@@ -131,6 +131,9 @@ with the targets in `flow/tile.mk` and `flow/top.mk`.
 - Hold at the fast corner is +0.6 ps, on a scan hop between the gated clocks of update channels 8
   and 5, after the post-route stage swapped two of channel 8's clock buffers to LVT
   (`runs/top_route_6.rst`).
+- The hand-off's typical and fast Liberty views of the top give a `core_clk` clock tree path of
+  at most 230.1 and 205.6 ps, below the flat register latencies (442.5 and 385.2 ps); the slow view
+  gives 501.1 ps. The cause has not been found (`doc/integration.rst`, Run figures).
 - `core_clk` insertion delay is 552.1 ps at SS, within the 595 ps limit and over the plan's 520 ps.
 - Top mutants 94 and 108 survive on reasoning, not proof; tile mutants 12 and 100 are proven
   equivalent under the top's rules, which are proven on `yapok_mscg`, but the tile proofs start
