@@ -295,8 +295,9 @@ module mscg_fifo_in
   assign accepted = in_valid_q & ready_q;
 
   // discard after a core reset alone
-  // a packet is open after a word without the last flag is accepted, and also when the port
-  // leaves RUN with a word on offer and not accepted, since the fabric cannot withdraw it.
+  // a packet is open after a word without the last flag is accepted, and also when a word is on
+  // offer and not accepted as the port leaves RUN or while the core reset reaches the port, in
+  // whatever state, since the fabric cannot withdraw it.
   logic run_exit;
   logic packet_open;
   logic discard;
@@ -317,7 +318,7 @@ module mscg_fifo_in
     end else begin
       if (accepted) begin
         packet_open <= ~in_last_q;
-      end else if (run_exit && in_valid_q) begin
+      end else if ((run_exit || !core_reset_fab_n) && in_valid_q) begin
         packet_open <= 1'b1;
       end
       if (fabric_start) begin
