@@ -21,6 +21,7 @@ module yapok_mscg_tb;
   localparam int CLEAR_MIN_EDGES_SCAN = 7;
   localparam int WAITING_CHUNK = 140;
   localparam int WAITING_ELEMENTS = 13;
+  localparam int CLOSED_CHUNK = 40;
   localparam int MEMORY_WORDS = 8192;
   localparam int CANCEL_VECTORS = 16;
   localparam int GRAY_OFFSETS = 24;
@@ -1849,11 +1850,72 @@ module yapok_mscg_tb;
     wait_quiet(5000, "the sweep after a core reset with a pair waiting");
   endtask
 
+  // every inbound port has accepted the whole next packet, and the ingress and status are idle
+  function automatic bit packet_held(input int base[NUM_SHIFTS], input int length);
+    for (int s = 0; s < NUM_SHIFTS; s++) begin
+      if (inbound_accepted[s] != base[s] + length || inbound_pending[s].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return ingress_words.size() == 0 && !parse_active && status_expect.size() == 0 && !recursion_pending;
+  endfunction
+
+  // The next sweep's packet waits whole in every inbound FIFO when a fabric reset alone clears
+  // them. Each port offers that packet's first pair again from the first edge after the release,
+  // and 2.5 ns later, while every port is still closed for the fabric reset's clear, a core reset
+  // comes. The packet was started before the core reset, so it is interrupted: the port must
+  // discard it up to its fab_in_tlast word, not pair it with the residual of the next sweep.
+  task automatic closed_port_pair_reset();
+    int base[NUM_SHIFTS];
+    int start;
+    bit ready;
+    start_block(CLOSED_CHUNK);
+    void'(sweep(CLOSED_CHUNK, 1'b0));
+    wait_quiet(3000, "the sweep before a fabric reset with the next packet held");
+    send_random_scalars();
+    for (int s = 0; s < NUM_SHIFTS; s++) begin
+      base[s] = inbound_accepted[s];
+    end
+    void'(queue_sweep(CLOSED_CHUNK, 1'b0, 1'b0, 1'b0, -1, -1));
+    drop_ingress_words(CLOSED_CHUNK + 1);
+    start = core_cycle;
+    while (!packet_held(base, CLOSED_CHUNK) && core_cycle - start < 3000) begin
+      @(posedge core_clk);
+    end
+    if (!packet_held(base, CLOSED_CHUNK)) begin
+      fail("bench: the next packet is not held whole in every inbound FIFO before the fabric reset");
+    end
+    @(posedge fab_clk);
+    fab_reset(0.2);
+    void'(queue_sweep(CLOSED_CHUNK, 1'b0, 1'b0, 1'b0, -1, -1));
+    drop_ingress_words(CLOSED_CHUNK + 1);
+    #(2.5);
+    ready = 1'b0;
+    for (int s = 0; s < NUM_SHIFTS; s++) begin
+      if (!fab_in_tvalid[s] || fab_in_tready[s] || inbound_accepted[s] != 0) begin
+        ready = 1'b1;
+      end
+    end
+    if (ready) begin
+      fail($sformatf("bench: not every inbound port offers its first pair at a closed port before the core reset (tvalid %03h, tready %03h)",
+                     fab_in_tvalid, fab_in_tready));
+    end
+    core_reset(0.0);
+    configure(CLOSED_CHUNK, NUM_SHIFTS);
+    for (int s = 0; s < NUM_SHIFTS; s++) begin
+      send_init(s);
+    end
+    send_random_scalars();
+    void'(sweep(CLOSED_CHUNK, 1'b0));
+    wait_quiet(5000, "the sweep after a core reset that met a first pair at a port closed for a fabric reset's clear");
+  endtask
+
   task automatic run_core_reset();
     int id;
     watchdog_cycles = 30000;
     fall_report = 1'b1;
     waiting_pair_reset();
+    closed_port_pair_reset();
 
     // a core reset in mid-packet
     start_block(200);
