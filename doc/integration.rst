@@ -276,8 +276,10 @@ After the release each synchronizer adds 2 cycles of its own clock.
      - unchanged, and the next status packets carry the aborted flag
    * - ``fab_in_tready``
      - 0 from the fourth ``fab_clk`` edge after ``core_rst_n`` falls until the FIFO is cleared,
-       then the rest of an interrupted inbound packet, including a first word on offer when the
-       port closed, is accepted and discarded up to and including its ``fab_in_tlast`` word
+       then the rest of an interrupted inbound packet, including a first word on offer and not
+       accepted when the core reset reaches the port, whether the port is open or already closed
+       for a fabric reset's clear, is accepted and discarded up to and including its
+       ``fab_in_tlast`` word
      - 0 during the reset and until the FIFO is cleared
    * - ``fab_out_tvalid``
      - new words of the old sweep up to the fourth ``fab_clk`` edge after ``core_rst_n`` falls,

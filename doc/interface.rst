@@ -432,7 +432,8 @@ earlier.
      - 0 from the fourth ``fab_clk`` edge after ``core_rst_n`` falls until the FIFO is cleared, then
        the rest of an interrupted inbound packet is accepted and discarded up to and including its
        ``fab_in_tlast`` word. A packet is interrupted when a word of it has been accepted, or when
-       its first word is on offer and not accepted as the port closes. The discarded words set no
+       its first word is on offer and not accepted when the core reset reaches the port, whether
+       the port is open or already closed for a fabric reset's clear. The discarded words set no
        tlast flag.
      - 0 during the reset and until the FIFO is cleared
    * - ``fab_out_tvalid``

@@ -679,8 +679,10 @@ random state would keep the synchronizers at their start values until the first 
        shift, and stalls while every other shift is frozen
    * - ``core_reset``
      - core reset alone in mid-traffic at the minimum length, with a blocked outbound port, an
-       inbound port in mid-packet, and the first pair of the next inbound packet waiting with
-       ``fab_in_tready`` low, and an access in the first cycle after the reset
+       inbound port in mid-packet, the first pair of the next inbound packet waiting with
+       ``fab_in_tready`` low at an open port and at a port still closed for a fabric reset's clear
+       (a core reset 2.5 ns after the fabric reset's release), and an access in the first cycle
+       after the reset
    * - ``fab_reset``
      - fabric reset alone at the minimum length while streaming and during a stall, then a full sweep,
        and an access in the first cycle after the reset
@@ -708,12 +710,12 @@ runs of the sign-off repeat every run from three random states and from all ones
      - Run
    * - core reset alone, in mid-traffic
      - ``core_reset``: during a sweep with an outbound port held, during a recursion, with full
-       inbound FIFOs under a stall, and with the next inbound packet's first pair waiting. In
-       ``core_reset`` and ``resets`` every core reset is checked against the latency of the
-       Resets table of the interface: ``fab_in_tready`` 0 from the third ``fab_clk`` edge after
-       ``core_rst_n`` falls, no new word loaded into an outbound port after that edge, one void
-       word for an open packet, and no inbound port open before the ninth ``fab_clk`` edge after
-       the release
+       inbound FIFOs under a stall, and with the next inbound packet's first pair waiting at open
+       ports and at ports still closed for a fabric reset's clear. In ``core_reset`` and ``resets``
+       every core reset is checked against the latency of the Resets table of the interface:
+       ``fab_in_tready`` 0 from the third ``fab_clk`` edge after ``core_rst_n`` falls, no new word
+       loaded into an outbound port after that edge, one void word for an open packet, and no
+       inbound port open before the ninth ``fab_clk`` edge after the release
    * - fabric reset alone, in mid-traffic
      - ``fab_reset``: while streaming, during a stall, and while idle
    * - access in the first cycle after a core reset
