@@ -514,3 +514,51 @@ the other twice, took 27.0 to 29.2 s of user time either way, so the check adds 
 Mutants 94 and 108 remain open as proofs, since they rest on reasoning only. The check of the inbound
 ports has not been run on the gate-level netlists, which the sign-off's gate-level runs will do. The
 command still reports 20, 90 and 94 as survivors, because its own proof does not decide them.
+
+Draw of the RTL of 8d6727b
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+8d6727b adds ``!core_reset_fab_n`` to the condition that opens an inbound packet. The draw takes
+its mutants from each expression's own text, so the new expression brought two new mutants into
+the control draw and moved others to new numbers.
+``signoff run signoff/yapok_mscg.toml --only lock,design,bench,coverage,mutants -j 4`` on 53f40db
+(the RTL of 8d6727b with its bench test) passed all five checks, the mutant check in 804 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 211e23a
+     - Commit 53f40db
+   * - general draw
+     - 29 of 30 (survivor 20)
+     - 29 of 30 (survivor 20)
+   * - control draw
+     - 18 of 20, 105 equivalent (survivors 90, 94)
+     - 18 of 20, 107 equivalent (survivors 90, 95)
+
+The two mutants of the new expression are caught by ``fab_reset``: 93 (``!core_reset_fab_n``
+inverted in inbound FIFO 4, which opens a packet at every word on offer outside a reset) and 100
+(``run_exit || !core_reset_fab_n`` stuck at 1 in inbound FIFO 0). Survivor 95 is the former 94 (the
+rank-1 multiplicand of tile 3's p unit), and 107, which the command proves equivalent, is the
+former 105. The former 108 (tile 9's residual valid bit) is no longer in the draw, and the former
+107 (the inbound clear handshake) is now 109, still caught by ``fab_reset``.
+
+``make prove-mutants``, with this run's ``mutants.csv`` as ``FORMAL_TOP_CSV`` and that of the tile's
+sign-off at 7892c9a as ``FORMAL_CSV``, ended without an error in 12 min 33 s. The proof on the top,
+which keeps the core sides of the inbound FIFOs and leaves every ``fab_clk`` register free, passed,
+and its two controls failed; the proofs of tile mutants 12 and 100 and of top mutant 90 passed, and
+the controls 0, 1 and 91 failed, as before:
+
+.. code-block:: text
+
+   SBY 20:04:03 [top_rules_spine_control] DONE (FAIL, rc=2)
+   SBY 20:04:16 [top_rules_ingress_control] DONE (FAIL, rc=2)
+   SBY 20:04:23 [top_rules_proof] DONE (PASS, rc=0)
+   SBY 20:09:17 [recursion_12] DONE (PASS, rc=0)
+   SBY 20:09:54 [mutant_100] DONE (PASS, rc=0)
+   SBY 20:13:03 [shift_out_unit] DONE (PASS, rc=0)
+   SBY 20:16:17 [shift_out_tile] DONE (PASS, rc=0)
+   SBY 20:16:19 [fifo_out_90] DONE (PASS, rc=0)
+
+Survivor 95 still rests on the reasoning given above for the former 94, not on a proof.
