@@ -6,8 +6,9 @@
 # Each swap is kept only when it helps the class it was made for and leaves no other check through
 # the cell worse than its target: setup first (LVT to SLVT on the worst paths), then hold (SLVT to
 # LVT on hold paths with setup slack to spare, then the capture clock's padding buffers to SLVT,
-# then the launch clock's buffers to LVT), then data slew (drivers of pins over the limit to SLVT). The parasitics come from
-# top_eco_extract.tcl, read for each corner.
+# then the launch clock's buffers to LVT), then data slew (drivers of pins over the limit to SLVT,
+# with the shift mode's output load). The parasitics come from top_eco_extract.tcl, read for each
+# corner.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
@@ -456,6 +457,11 @@ proc eco_slew_drivers {} {
   }
   return [lsort -unique $drivers]
 }
+
+# The shift mode loads every output with 8 fF (yapok_mscg_shift.sdc), where the flow's constraints
+# give the west and scan outputs the func mode's 4 fF, so the slew round sees the larger load.
+set_load 8 [all_outputs]
+eco_report "shift mode's output load"
 
 for { set round 1 } { $round <= $max_rounds } { incr round } {
   set kept 0
