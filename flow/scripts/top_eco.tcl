@@ -143,6 +143,7 @@ proc eco_try { inst_name vt class } {
   if { [llength $outs] == 0 } {
     return 0
   }
+  # the slew class counts the cell's own outputs too, where a net to a port has no load pin
   set loads [eco_loads $outs]
   # the new input capacitance changes the delay of the nets that feed the cell, so the paths
   # through their drivers are held to the same floors
@@ -152,14 +153,14 @@ proc eco_try { inst_name vt class } {
   set guard_setup0 [eco_pin_slack $guard slack_max]
   set guard_hold0 [eco_pin_slack $guard slack_min]
   set slew0 [sta::max_slew_violation_count]
-  set load_slew0 [eco_worst_slew $loads]
+  set load_slew0 [eco_worst_slew [concat $outs $loads]]
   replace_cell $inst $twin
   set setup1 [eco_pin_slack $outs slack_max]
   set hold1 [eco_pin_slack $outs slack_min]
   set guard_setup1 [eco_pin_slack $guard slack_max]
   set guard_hold1 [eco_pin_slack $guard slack_min]
   set slew1 [sta::max_slew_violation_count]
-  set load_slew1 [eco_worst_slew $loads]
+  set load_slew1 [eco_worst_slew [concat $outs $loads]]
   set setup_floor [expr { min($guard_setup0, $setup_target) }]
   set hold_floor [expr { min($guard_hold0, $hold_target) }]
   switch $class {
@@ -441,15 +442,27 @@ proc eco_slew_drivers {} {
     set pin [get_pins -quiet $name]
     if { $pin ne "" } {
       set net [get_nets -quiet -of_objects $pin]
+      if { $net eq "" } {
+        continue
+      }
+      set cells {}
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend cells [get_cells -of_objects $driver]
+      }
     } else {
-      # a port: its net has its name
-      set net [get_nets -quiet $name]
+      # a port, whose net can have another name: the drivers of the port's net in the database
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+        continue
+      }
+      set cells {}
+      foreach iterm [[$bterm getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          lappend cells [get_cells [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]]
+        }
+      }
     }
-    if { $net eq "" } {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set inst [get_cells -of_objects $driver]
+    foreach inst $cells {
       if { [regexp {_ASAP7_75t_(L|SL)$} [eco_master $inst]] } {
         lappend drivers [get_full_name $inst]
       }
@@ -459,9 +472,13 @@ proc eco_slew_drivers {} {
 }
 
 # The shift mode loads every output with 8 fF (yapok_mscg_shift.sdc), where the flow's constraints
-# give the west and scan outputs the func mode's 4 fF, so the slew round sees the larger load.
+# give the west and scan outputs the func mode's 4 fF, so the slew round sees the larger load. It
+# holds pins to 95% of the 320 ps limit, because sign-off's extraction can read a pin over the
+# limit that this stage's extraction reads under it.
 set_load 8 [all_outputs]
-eco_report "shift mode's output load"
+set slew_target [expr { [info exists ::env(ECO_SLEW_TARGET)] ? $::env(ECO_SLEW_TARGET) : 304.0 }]
+set_max_transition $slew_target [current_design]
+eco_report "shift mode's output load, slew held to $slew_target ps"
 
 for { set round 1 } { $round <= $max_rounds } { incr round } {
   set kept 0
