@@ -517,7 +517,7 @@ Cells are LVT, with SLVT on critical paths, up to 32% of the cells at each level
 and only the LVT and SLVT libraries are loaded. The clock buffers of the top's tree are SLVT: the
 tree builder's buffers below the taps, the trunk, the taps, the pads and the macro clock buffers.
 The post-route stage swaps a clock buffer below a clock gate to LVT only where a hold miss needs a
-later launch clock (two buffers of update channel 8's gated clock in the current layout).
+later launch clock (none in the current layout).
 
 Resets
 ------

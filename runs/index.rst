@@ -149,6 +149,16 @@ extraction. Hold, overflow and DRC are given once the run reaches the stage that
      - 0
      - 0
      - 7,949 (top's own cells)
+   * - :doc:`top_route_7`
+     - 8d6727b (RTL), 04ede83 (post-route stage)
+     - ``yapok_mscg``
+     - GDS and sign-off
+     - +8.6
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 7,968 (top's own cells)
 
 The surviving mutants of the FMA units, and the test that now catches the top's anticipator
 mutant, are recorded in :doc:`mutant_survivors`, which has no layout figures.

@@ -15,16 +15,16 @@ mscg_tile,timed_endpoints,9955
 mscg_tile,wire_length_um,114078
 yapok_mscg,bench_elements_per_cycle,1
 yapok_mscg,bench_recursion_cycles,49
-yapok_mscg,cell_area_um2,7949.19
+yapok_mscg,cell_area_um2,7967.65
 yapok_mscg,core_area_um2,116867
 yapok_mscg,die_area_um2,118355
-yapok_mscg,excepted_endpoints,7130
+yapok_mscg,excepted_endpoints,7135
 yapok_mscg,exceptions,13
-yapok_mscg,hold_slack_ns,0.000626
+yapok_mscg,hold_slack_ns,0.004168
 yapok_mscg,max_delays_ns,0.909
 yapok_mscg,period_ns,1
-yapok_mscg,power_mw,449.302
-yapok_mscg,setup_slack_ns,0.010962
-yapok_mscg,synth_cells,33449
-yapok_mscg,timed_endpoints,47427
-yapok_mscg,wire_length_um,711296
+yapok_mscg,power_mw,448.943
+yapok_mscg,setup_slack_ns,0.008555
+yapok_mscg,synth_cells,33516
+yapok_mscg,timed_endpoints,47442
+yapok_mscg,wire_length_um,704648

@@ -1,0 +1,257 @@
+Seventh layout: the inbound discard at a closed port
+=====================================================
+
+This run lays out the RTL of 8d6727b, which repairs one fault of the sixth layout's RTL: a first
+inbound pair that waits at a port still closed for a fabric reset's clear when a core reset comes
+is now discarded with the rest of its packet, up to its ``fab_in_tlast`` word, instead of becoming
+the first pair of the sweep configured after the reset. In ``mscg_fifo_in`` a word on offer and not
+accepted opens its packet while the core reset reaches the fabric side, in whatever state the port
+is, and not only when the port leaves RUN. The tile's RTL is unchanged, and the flow of both levels
+is that of the sixth layout (:doc:`top_route_6`, flow of 878a91f), apart from the post-route
+stage's slew round, which 04ede83 changes (below).
+
+The run is the steps of ``make signoff`` in one clone of 63f5b61 (the RTL of 8d6727b with its bench
+test, the documents and the mutant record) on eight threads (``NUM_CORES`` of the Makefile),
+started at 23:36 UTC on 2026-12-25 with an empty build folder: ``make tile-views``, then ``make
+top-synth`` to ``make top-final`` one stage after the other, then ``signoff run`` on each level and
+the project's own checks on their outputs. After the first sign-off of the top the clone was
+updated to 04ede83, and the post-route stage, the final report and the top's sign-off ran again.
+The stages' hashes (``flow/top.mk``) show that only the post-route stage's inputs changed, so
+``make`` at 04ede83 rebuilds this layout.
+
+The bench test
+--------------
+
+The ``core_reset`` run of the bench now plays this case (``closed_port_pair_reset`` in
+``tb/yapok_mscg_tb.sv``): chunk length 40, a finished sweep, step scalars sent and the residual
+packet held back, the next sweep's 40 pairs held whole in every inbound FIFO, a fabric reset alone
+(16 cycles) that clears them, each port offering the first pair of that packet again from the first
+``fab_clk`` edge after the release while ``fab_in_tready`` is still 0, and a core reset 2.5 ns
+after the release. The block is then configured, and the sweep after it must be computed from its
+own pairs. A Verilator build of the bench at 63f5b61, with ``rtl/mscg_fifo_in.sv`` from a5c8865 (the
+RTL before the repair) in place of the repaired one, and a build at 63f5b61 itself, ran the
+``core_reset`` run on this machine before the layout's sign-off:
+
+.. code-block:: text
+
+    RTL of a5c8865:
+    ERROR ... status round 4 shift 0 word 0: status_data 80000004, expected 80000000 (mask ffffffff, Interface, Status packets)
+    ERROR ... shift 0 sweep 6 element 0: fab_out_tdata 40549bc3409d7027, expected 3f75b9ee3f63d19c (p=406620d6 x=bde0190e ...)
+    BENCH FAIL: 492 errors
+
+    RTL of 8d6727b:
+    run core_reset: 9802 output words checked, 11 status rounds, 36 void words, 3276 core cycles
+    BENCH PASS
+
+On the old RTL every shift's fourth status round carries the tlast flag (bit 2), since the waiting
+packet's words are taken after the clear, and every element of sweep 6 is paired with the wrong
+(x, p).
+
+A probe on a scratch copy of the bench, not committed, moved the core reset from 0 to 12 ns after
+the fabric reset's release in steps of 0.5 ns up to 3 ns and 1 ns above it. On the old RTL the run
+failed with 492 errors for every delay from 1.0 to 8.0 ns and passed at 9.0 and 10.0 ns, when the
+ports open before the core reset reaches them and the old condition (the port leaving RUN) serves.
+On 8d6727b it passed at every delay. At 0 and 0.5 ns no port offered its pair yet, and from 11 ns
+every port had opened, so those delays do not play the case.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - tile, synthesis to views
+     - 23 min
+     - the tile of the sixth layout: its RTL, constraints and flow are those of a4fa932, and its
+       sign-off figures below equal the committed record
+   * - top, synthesis to detailed placement
+     - 8 min 42 s
+     -
+   * - clock tree
+     - 4 min 13 s
+     - 48 macro clock pins joined to the register tree, 75.2 to 208.1 ps ahead of their nearest leaf
+       at the fast corner
+   * - global route
+     - 52 min 31 s
+     - no overflow; flow repair 602 slew violations, 990 buffers in 597 nets, 1,618 hold buffers;
+       slew hook on the 600 worst long or wide nets, down to 198.4 ps; setup +0.9 ps, hold +8.6 ps,
+       no slew violation
+   * - detailed route
+     - 2 h 28 min 6 s
+     - 22,753, 3,152, 2,358, 89, 21, 18, 18 and 0 violations
+   * - post-route stage, first (63f5b61)
+     - 2 min 34 s
+     - extracted setup -28.0 ps on 3 endpoints, hold +4.2 ps; 37 LVT-to-SLVT swaps on the paths
+       through ``u_spine``, ``u_ingress`` and ``u_fifo_out_0``, then setup +8.3 ps, hold +4.2 ps,
+       no slew violation; the hold, clock, launch and slew rounds swapped nothing
+   * - final report and GDS, first
+     - 4 min 22 s
+     -
+   * - top sign-off, first
+     - 43 min
+     - ``SIGNOFF FAIL``: 28 passed, electrical failed on one pin in shift mode at SS
+   * - post-route stage, second (04ede83)
+     - 2 min 58 s
+     - the same 37 setup swaps, then 4 slew swaps with the shift mode's output load and a 304 ps
+       target; setup +8.3 ps, hold +4.2 ps
+   * - final report and GDS, second
+     - 4 min 52 s
+     -
+   * - tile sign-off
+     - 15 min 47 s (four threads)
+     - ``SIGNOFF PASS mscg_tile: 28 passed``
+   * - top sign-off, second
+     - 37 min 34 s (nine threads)
+     - ``SIGNOFF PASS yapok_mscg: 29 passed``
+
+The top's stages ran from 00:00 to 03:41 UTC, 3 h 41 min from synthesis to the first GDS. The tile's
+sign-off ran twice. The first run, with ``--record``, found no locked limits beside the clone, so
+its lock check was not applicable (26 passed), and it wrote figures equal to the committed record;
+the second, with the locked limits in place and without ``--record``, passed all 28 checks,
+the record check included.
+
+Every stage gave the same result as a first run of the same commits on another machine, which
+reached the final report and GDS before that machine was replaced and its build folder lost: the
+same detailed-route violation counts, the same global-route repairs and the same 37 swaps. That run
+was not signed off.
+
+SIGNOFF
+
+Sign-off
+--------
+
+.. code-block:: text
+
+    SIGNOFF PASS mscg_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    figures: ... cell_area_um2=3728.2 wire_length_um=1.1408e+05 power_mw=15.23 period_ns=1
+      setup_slack_ns=0.015845 hold_slack_ns=0.008329 timed_endpoints=9955 ...
+    SIGNOFF PASS yapok_mscg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=7967.6 wire_length_um=7.0465e+05 power_mw=448.94 period_ns=1
+      setup_slack_ns=0.008555 hold_slack_ns=0.004168 timed_endpoints=47442 ...
+
+The top's second run wrote its figures to ``runs/signoff.csv`` (``--record``). Its mutant draw
+caught 29 of 30 and 18 of 20 in control, with 107 proved equivalent by the command (survivors 20,
+90 and 95, as in the draw of 53f40db in :doc:`mutant_survivors`). ``make prove-mutants``, with the
+``mutants.csv`` of this run's tile sign-off and of a partial top run on the same clone
+(``--only lock,design,bench,coverage,mutants``, which passed with the same survivors), passed in
+12 min 2 s: the top's rules proof and the proofs of tile mutants 12 and 100 and top mutant 90
+passed, and their controls failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sixth layout
+     - This layout
+   * - top setup, SS
+     - +11.0 ps
+     - +8.6 ps (``fab_out_tready[1]`` into outbound FIFO 1)
+   * - top hold, SS, TT, FF
+     - +10.0, +13.1, +0.6 ps
+     - +12.4, +14.5, +4.2 ps
+   * - worst data slew in sign-off
+     - 312.4 ps
+     - 303.8 ps
+   * - power on the workload (estimate)
+     - 449.30 mW
+     - 448.94 mW
+   * - static drop of the top, VDD and VSS
+     - 1.667%, 1.418%
+     - 1.668%, 1.416%
+   * - ``core_clk`` registers, SS
+     - 498.8 to 552.1 ps
+     - 495.0 to 551.2 ps
+   * - ``core_clk`` over every sink, SS
+     - 215.4 to 552.1 ps (336.7 ps)
+     - 205.7 to 551.2 ps (345.5 ps)
+   * - top's own cells, area
+     - 7,949 um2
+     - 7,968 um2
+
+Own checks
+----------
+
+``check-scan-tile``, ``check-scan-top`` (28 chains, 38,689 flops, 44,097 shift cycles),
+``check-reset``, ``check-layout-tile``, ``check-layout-top`` (SLVT 4.17%), ``check-gate-enables``
+and ``check-drop`` (VDD 2.064%, VSS 1.795%) pass. ``check-clocks`` fails on the skew over every
+sink, as on the sixth layout:
+
+.. code-block:: text
+
+    core_clk: 34480 registers, latency 495.0 ps at u_spine/bcast_sel[11]$_DFF_P_/CLK to 551.2 ps at u_status/zeta_store[0][57]$_DFFE_PP_/CLK
+      macros: 24 clock pins, 205.7 to 437.9 ps
+    core_clk skew of the registers alone 56.2 ps
+    core_clk insertion delay 551.2 ps, limit 595 ps, pass
+    core_clk skew 345.5 ps, limit 100 ps, FAIL
+    fab_clk insertion delay 275.9 ps, limit 350 ps, pass
+
+``check-flat`` fails at the slow corner in func mode:
+
+.. code-block:: text
+
+    flat yapok_mscg slow func: setup WNS -20.4 ps TNS -612.5 ps, hold WNS 12.4 ps TNS 0.0 ps, FAIL
+    flat yapok_mscg slow shift: setup WNS 4455.7 ps TNS 0.0 ps, hold WNS 12.4 ps TNS 0.0 ps, pass
+    flat yapok_mscg fast func: setup WNS 173.2 ps TNS 0.0 ps, hold WNS 3.7 ps TNS 0.0 ps, pass
+    flat yapok_mscg fast shift: setup WNS 4961.6 ps TNS 0.0 ps, hold WNS 3.7 ps TNS 0.0 ps, pass
+
+The worst path starts at the core reset synchronizer's output (``u_core_reset_sync/sync_n``,
+launched at 509.5 ps) and runs through nine cells of the top (``u_core_reset_sync/_5_`` and ``_6_``,
+``wire21470``, ``wire21469``, ``place8516``, ``place8514``, ``wire11155``, ``wire11154``,
+``place8511``, all LVT) into tile 11, where ``input317`` and ``place2034`` (fanout 101) spread the
+reset to the synchronous resets of ``u_coef``; it arrives at ``beta_k[2]`` at 1,432.5 ps against
+1,412.1 ps required. The top's sign-off and the post-route stage time the same path through the
+tile's Liberty view and read it with positive slack (their worst setup is +8.6 and +8.3 ps
+elsewhere), so the view is at least 29 ps more optimistic than flat timing here. ``make check-flat``
+on the first post-route database, with the first sign-off's outputs, gave the same four lines. No
+stage of the flow times the flat netlists, and no ECO has been made for this path;
+``signoff/pending`` lists it.
+
+``check-flat-slew``, on the netlists and parasitics of both sign-off runs, passes:
+
+.. code-block:: text
+
+    flat slew yapok_mscg slow: 0 pins over their transition limit, pass
+    flat slew yapok_mscg fast: 0 pins over their transition limit, pass
+
+The flat sessions report ten buffers of the top's repair that drive no load (``load_slew11246``,
+``max_length11243``, ``wire11240``, ``wire11241``, ``wire11247``, ``wire11248``, ``wire11250``,
+``wire11251``, ``wire11256`` and ``wire11257``), which were left in place.
+
+Slew of the scan outputs in shift mode
+--------------------------------------
+
+The first sign-off of the top failed one item:
+
+.. code-block:: text
+
+    slew/shift/SS fail 1 pins over; worst scan_out_26_buffer/Y 0.3206 ns (at most 0.32)
+    SIGNOFF FAIL yapok_mscg (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=7967.6 wire_length_um=7.0465e+05 power_mw=448.94 period_ns=1
+      setup_slack_ns=0.008555 hold_slack_ns=0.004168 timed_endpoints=47442 ...
+
+The shift mode loads every output with 8 fF, and the func mode the west and scan outputs with 4 fF.
+The flow's constraints are those of the func mode, so no stage saw the scan outputs' drivers at 8
+fF. ``scan_out_26_buffer`` (``BUFx2``, LVT) drives the port net across the block to the west edge.
+ee31c83 and 04ede83 change the post-route stage's slew round: it sets the shift mode's 8 fF on every
+output, holds pins to 304 ps (95% of the limit), because the stage's extraction read the buffer's
+output at 294.3 ps where sign-off's read 320.6 ps, and it finds the drivers of a port through the
+port's net in the database, whose name is not the port's (``scan_out_26_port``). With the load alone
+(ee31c83) the stage still read no pin over the limit, and with the 304 ps target but without the
+port lookup it swapped only ``u_fifo_in_8/place9736``. At 04ede83 it ran again from the routed
+database that it keeps aside, with the same 37 setup swaps, and swapped four drivers to SLVT:
+
+.. code-block:: text
+
+    eco shift mode's output load, slew held to 304.0 ps: setup 8.3 ps, hold 4.2 ps, ... slew violations 4
+    eco slew: output3274 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, ... worst load slew 199.0 to 169.1 ps
+    eco slew: scan_out_24_buffer BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL, ... worst load slew 259.4 to 221.5 ps
+    eco slew: scan_out_26_buffer BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, ... worst load slew 294.3 to 251.2 ps
+    eco slew: u_fifo_in_8/place9736 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, ... worst load slew 311.3 to 284.7 ps
+    eco after: setup 8.3 ps, hold 4.2 ps, setup endpoints 0, hold endpoints 0, slew violations 2
+
+The two violations left are the port pins ``scan_out[24]`` and ``scan_out[26]`` themselves, at
+387.2 and 353.5 ps against the stage's 304 ps target, at the end of the long wires from their
+buffers. Sign-off judges the cells' pins, not the ports. The final report and GDS then ran again.
