@@ -6,9 +6,10 @@ engine, which drives its west ports on ``core_clk``, and is joined to the networ
 its north ports on ``fab_clk``. The 12 tiles (``mscg_tile``) and the 24 ``fakeregfile_128x64``
 macros are placed inside it. The behaviour at the ports is specified in the interface chapter.
 
-The views and figures below are those of the sixth layout, built by the steps of ``make signoff``
-with the RTL of 9b15922 and the flow of 878a91f (the layout run, 11:44 to 18:11 UTC on 2026-12-25),
-on which both levels give ``SIGNOFF PASS``. The README lists what stays open.
+The views and figures below are those of the seventh layout, built by the steps of ``make
+signoff`` with the RTL of 8d6727b and the flow of 04ede83 (the layout run, from 23:36 UTC on
+2026-12-25 to 05:50 UTC on 2026-12-26), on which both levels give ``SIGNOFF PASS``. The README
+lists what stays open.
 
 Run figures
 -----------
@@ -16,9 +17,9 @@ Run figures
 Every figure that the layout sets is kept in the table below, so that a new run changes this table
 only. "Sign-off" is the layout run's ``signoff run`` of the level named. "Flat clock runs" are the
 project's clock tree script on the netlists and parasitics of both sign-off runs, linked flat, one
-session a corner: ``make clock-figures`` at 878a91f on the layout run's outputs. Its slow corner
+session a corner: ``make clock-figures`` at 04ede83 on the layout run's outputs. Its slow corner
 equals ``make check-clocks`` of the layout run. "Scan run" is ``make check-scan-top`` and "hand-off"
-is ``make handoff``, both at 878a91f on the layout run's outputs.
+is ``make handoff``, both at 04ede83 on the layout run's outputs.
 
 Corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V) and fast (FF). Figures that rest on the
 typical-only ``fakeregfile_128x64`` model are marked as estimates.
@@ -31,59 +32,57 @@ typical-only ``fakeregfile_128x64`` model are marked as estimates.
      - Value
      - Run
    * - ``core_clk`` reference arrival of the port budgets (mean of the port registers)
-     - slow 492.0 ps, typical 391.7 ps, fast 340.8 ps
+     - slow 484.3 ps, typical 386.1 ps, fast 336.2 ps
      - top sign-off
    * - ``fab_clk`` reference arrival of the port budgets
-     - slow 236.3 ps, typical 188.6 ps, fast 164.6 ps
+     - slow 236.3 ps, typical 188.8 ps, fast 164.9 ps
      - top sign-off
    * - largest distance of a func-mode port register from that arrival
-     - ``core_clk`` 9.2, 10.4, 12.7 ps, ``fab_clk`` 18.6, 14.5, 13.0 ps (slow, typical, fast)
+     - ``core_clk`` 9.9, 8.3, 9.5 ps, ``fab_clk`` 19.0, 17.5, 17.2 ps (slow, typical, fast)
      - top sign-off
    * - ``core_clk`` insertion delay, latest register of tiles and top
-     - slow 552.1 ps, typical 442.5 ps, fast 385.2 ps
+     - slow 551.2 ps, typical 436.0 ps, fast 380.1 ps
      - flat clock runs
    * - ``core_clk`` registers, earliest to latest
-     - slow 498.8 to 552.1 ps, typical 396.2 to 442.5 ps, fast 337.6 to 385.2 ps
+     - slow 495.0 to 551.2 ps, typical 390.4 to 436.0 ps, fast 332.9 to 380.1 ps
      - flat clock runs
    * - ``core_clk`` skew across tiles and top, registers alone
-     - slow 53.2 ps, typical 46.3 ps, fast 47.5 ps
+     - slow 56.2 ps, typical 45.7 ps, fast 47.2 ps
      - flat clock runs
    * - ``core_clk`` skew over every sink, macro clock pins included (limit 100 ps, not met)
-     - slow 336.7 ps, typical 271.0 ps, fast 235.9 ps
+     - slow 345.5 ps, typical 271.1 ps, fast 235.9 ps
      - flat clock runs
    * - ``fab_clk`` registers, earliest to latest
-     - slow 234.4 to 270.1 ps, typical 187.0 to 218.3 ps, fast 162.3 to 192.7 ps
+     - slow 234.5 to 275.9 ps, typical 183.9 to 222.8 ps, fast 158.2 to 196.4 ps
      - flat clock runs
    * - clock pins of the FIFO macros
-     - ``core_clk`` slow 215.4 to 450.9 ps, typical 171.5 to 370.9 ps, fast 149.3 to 330.2 ps;
-       ``fab_clk`` slow 89.6 to 210.7 ps, typical 66.9 to 176.6 ps, fast 54.9 to 158.9 ps
+     - ``core_clk`` slow 205.7 to 437.9 ps, typical 164.9 to 357.9 ps, fast 144.2 to 317.1 ps;
+       ``fab_clk`` slow 93.2 to 220.7 ps, typical 71.6 to 184.2 ps, fast 60.3 to 165.1 ps
      - flat clock runs
    * - clock tree path of the top's Liberty views, rising edge, minimum to maximum
-     - ``core_clk`` slow 179.4 to 501.1 ps, typical 145.4 to 230.1 ps, fast 128.6 to 205.6 ps.
-       ``fab_clk`` slow 70.6 to 238.7 ps, typical 56.2 to 195.7 ps, fast 48.9 to 174.9 ps. The
-       typical and fast maxima of ``core_clk`` lie below the flat register latencies, and the
-       cause has not been found
+     - ``core_clk`` slow 175.7 to 509.7 ps, typical 142.6 to 403.9 ps, fast 126.4 to 354.6 ps.
+       ``fab_clk`` slow 68.8 to 244.5 ps, typical 54.7 to 200.2 ps, fast 47.7 to 178.6 ps
      - hand-off
    * - worst setup slack in func mode
-     - slow +11.0 ps (``u_spine/bcast_abort`` to the ingress skid counter), typical +123.1 ps,
-       fast +163.9 ps
+     - slow +8.6 ps (``fab_out_tready[1]`` into outbound FIFO 1), typical +125.9 ps, fast
+       +172.6 ps
      - top sign-off
    * - worst hold slack in func mode
-     - slow +10.0 ps, typical +13.1 ps, fast +0.6 ps (a scan hop from update channel 8 to
-       channel 5)
+     - slow +12.4 ps, typical +14.5 ps, fast +4.2 ps (a scan hop from update channel 11 into
+       the spine)
      - top sign-off
    * - static drop, tile
      - VDD 0.396%, VSS 0.379%
      - tile sign-off
    * - static drop, top (estimate)
-     - VDD 1.667%, VSS 1.418%
+     - VDD 1.668%, VSS 1.416%
      - top sign-off
    * - static drop, tile and top added (estimate)
-     - VDD 2.063%, VSS 1.797%
+     - VDD 2.064%, VSS 1.795%
      - ``make check-drop`` in the layout run
    * - power on the workload, typical corner (estimate)
-     - 449.3 mW, of which the tiles take 182.8 mW (15.23 mW each), the FIFO macros 199.3 mW and the
-       top's own cells 67.2 mW
+     - 448.9 mW, of which the tiles take 182.8 mW (15.23 mW each), the FIFO macros 199.4 mW and the
+       top's own cells 66.8 mW
      - top sign-off
    * - scan chain lengths
      - 1,214 flops in each of chains 0 to 23, and 2,671, 2,671, 2,106 and 2,105 flops in chains 24
@@ -124,18 +123,18 @@ rated periods below, in both modes and at any phase between the two clocks.
      -
 
 Insertion delay counts from the clock port to the latest register, with the port's driver and the
-5% late derate. At the slow corner the built ``core_clk`` tree reaches 552.1 ps, under its limit of
-595 ps and 32.1 ps over the plan's 520 ps, with 53.2 ps of skew among the registers, and ``fab_clk``
-reaches 270.1 ps (see Run figures). The FIFO macros' clock pins lead the registers for the macros'
-hold, so the skew over every sink of ``core_clk`` is 336.7 ps, over the 100 ps limit, which is not
+5% late derate. At the slow corner the built ``core_clk`` tree reaches 551.2 ps, under its limit of
+595 ps and 31.2 ps over the plan's 520 ps, with 56.2 ps of skew among the registers, and ``fab_clk``
+reaches 275.9 ps (see Run figures). The FIFO macros' clock pins lead the registers for the macros'
+hold, so the skew over every sink of ``core_clk`` is 345.5 ps, over the 100 ps limit, which is not
 met.
 
 The port budgets count from the mean clock arrival at the block's port registers, which sign-off
 takes at each corner. The kernel engine's registers on the west streams must therefore be clocked
 at the ``core_clk`` reference arrival of the run figures, and the fabric port's registers at the
 ``fab_clk`` reference arrival, at every corner. The constraints name one register's clock pin as
-the reference for each clock: ``u_spine/write_count_q[0][16]`` for ``core_clk`` and
-``g_shift_10.u_fifo_in_10/in_data_q[43]`` for ``fab_clk`` in the hand-off SDC.
+the reference for each clock: ``u_fifo_out_9/write_data[61]`` for ``core_clk`` and
+``g_shift_11.u_fifo_in_11/in_data_q[2]`` for ``fab_clk`` in the hand-off SDC.
 
 A chip tree builder that reads the top's Liberty views sees the block's clock pins with the clock
 tree paths of the run figures. They are taken without the port's driver and derate, and their
@@ -347,8 +346,8 @@ Hand-off views
 ``make handoff`` writes the views below into ``build/handoff`` from the final databases of both
 levels. ``manifest.txt`` lists every file with its size and SHA-256 sum and the commit of the
 checkout that wrote it. The layout run wrote the folder at its end, and its manifest names commit
-878a91f, with uncommitted changes, and 22 files. The changes were the run's own outputs in
-``runs/`` (the layout picture and the recorded sign-off figures), which 79968c2 commits.
+04ede83, with uncommitted changes, and 22 files. The changes were the run's own outputs in
+``runs/`` (the layout picture and the recorded sign-off figures), which 1bc31f5 commits.
 
 .. list-table::
    :header-rows: 1
@@ -363,8 +362,8 @@ checkout that wrote it. The layout run wrote the folder at its end, and its mani
      - final databases
    * - ``yapok_mscg.lef``
      - abstract (``write_abstract_lef``), 378.216 x 312.93 um, with the signal pins on the north and
-       west edges and the supply pins on M9. M1 to M9 are blocked from x = 0 to 377.136 um and
-       y = 0.901 to 312.93 um, which leaves the outer 1.08 um on the east and 0.9 um on the south
+       west edges and the supply pins on M9. M1 to M9 are blocked from x = 0 to 377.483 um and
+       y = 0.841 to 312.93 um, which leaves the outer 0.733 um on the east and 0.841 um on the south
        open. The top's GDS has no shape in those strips but the outline on layer 235.
      - top's final database
    * - ``mscg_tile.lef``
@@ -376,7 +375,7 @@ checkout that wrote it. The layout run wrote the folder at its end, and its mani
      - final databases
    * - ``yapok_mscg_CORNER.lib``
      - timing model of the top at the slow, fast and typical corners, for timing the chip with the
-       block as one cell (estimate). Its ``area`` (59,308 um2) is the area of the placed
+       block as one cell (estimate). Its ``area`` (59,327 um2) is the area of the placed
        instances, not the outline, which the LEF gives.
      - the tile's view of the same corner, and the macro's typical Liberty at every corner
    * - ``mscg_tile_CORNER.lib``

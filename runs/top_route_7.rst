@@ -255,3 +255,16 @@ database that it keeps aside, with the same 37 setup swaps, and swapped four dri
 The two violations left are the port pins ``scan_out[24]`` and ``scan_out[26]`` themselves, at
 387.2 and 353.5 ps against the stage's 304 ps target, at the end of the long wires from their
 buffers. Sign-off judges the cells' pins, not the ports. The final report and GDS then ran again.
+
+Hand-off
+--------
+
+``make handoff`` at 04ede83 on this run's final databases wrote 22 files in 6 min 26 s. The clock
+tree paths of the top's Liberty views (rising edge, minimum to maximum) are ``core_clk`` slow 175.7
+to 509.7 ps, typical 142.6 to 403.9 ps and fast 126.4 to 354.6 ps, and ``fab_clk`` slow 68.8 to
+244.5 ps, typical 54.7 to 200.2 ps and fast 47.7 to 178.6 ps. The sixth layout's hand-off gave
+typical and fast ``core_clk`` maxima of 230.1 and 205.6 ps, below the flat register latencies, for
+a cause that was not found; this one's lie below the flat latest registers (``make clock-figures``:
+551.2, 436.0 and 380.1 ps) by 41.5, 32.1 and 25.5 ps at the slow, typical and fast corners, in
+step with the latency, as the port's driver and the 5% derate, which the views leave out, would
+make them.

@@ -8,23 +8,26 @@ x += alpha_s p and p = zeta_s r + beta_s p, at one element per cycle for all shi
 (`yapok_mscg`) with the ingress, the spine register, 24 two-clock FIFO macros and the status egress.
 It targets ASAP7 at 1.0 GHz (`core_clk`) and 1.1 GHz (`fab_clk`) with OpenROAD-flow-scripts.
 
-![routed top of the sixth layout (make signoff steps at 878a91f), M8, M9, the front-end, implant and marker layers left out](runs/top_route.png)
+![routed top of the seventh layout (make signoff steps at 63f5b61 and 04ede83), M8, M9, the front-end, implant and marker layers left out](runs/top_route.png)
 
-The layout is the sixth, built by the steps of `make signoff` from an empty build folder on eight
-threads, with the RTL of 9b15922 and the flow of 878a91f (`runs/top_route_6.rst`). That RTL
-discards an inbound packet whose first pair waits when a core reset comes, takes the core reset
-into the fabric sides through a 2-flop synchronizer and restarts the outbound FIFO's pointers from
-its clear flag. Both levels give `SIGNOFF PASS` on it: `SIGNOFF PASS mscg_tile: 28 passed` and
-`SIGNOFF PASS yapok_mscg: 29 passed`. One own check of `make signoff` fails, and it is listed in
-`signoff/pending`: `make check-clocks`, which counts the FIFO macros' clock pins in the `core_clk`
-skew. `make check-flat-slew` finds no pin over the transition limit at either corner. Release 1.0 (commit 01ae4a1, `doc/release_1_0.rst`) is the layout before
-these repairs.
+The layout is the seventh, built by the steps of `make signoff` from an empty build folder on eight
+threads, with the RTL of 8d6727b and the flow of 04ede83 (`runs/top_route_7.rst`). That RTL discards
+an inbound packet whose first pair waits when a core reset comes, whether the port is open or still
+closed for a fabric reset's clear, takes the core reset into the fabric sides through a 2-flop
+synchronizer and restarts the outbound FIFO's pointers from its clear flag. Both levels give
+`SIGNOFF PASS` on it: `SIGNOFF PASS mscg_tile: 28 passed` and `SIGNOFF PASS yapok_mscg: 29 passed`.
+Two own checks of `make signoff` fail, and they are listed in `signoff/pending`: `make
+check-clocks`, which counts the FIFO macros' clock pins in the `core_clk` skew, and `make
+check-flat`, whose flat timing of both levels reads -20.4 ps of setup at SS on the core reset's
+broadcast into tile 11, which sign-off, timing the tile by its Liberty view, reads with positive
+slack. `make check-flat-slew` finds no pin over the transition limit at either corner. Release 1.0
+(commit 01ae4a1, `doc/release_1_0.rst`) is the layout before these repairs.
 
 ## Targets and results
 
-Every figure is from the run of `runs/top_route_6.rst`: the tile's sign-off at 5c29efd, the top's
-sign-off at 878a91f (`SIGNOFF_FLAGS=--record`), and the own checks named, which ran on their outputs
-at 878a91f. The FMA vectors are checked in CI on every commit. Setup is at the slow corner (SS,
+Every figure is from the run of `runs/top_route_7.rst`: the tile's sign-off at 63f5b61, the top's
+sign-off at 04ede83 (`--record`), and the own checks named, which ran on their outputs at
+04ede83. The FMA vectors are checked in CI on every commit. Setup is at the slow corner (SS,
 0.63 V, 100 C) and hold at every corner, with 30 and 8 ps of uncertainty and 5% derate, on
 sign-off's own extraction.
 
@@ -36,32 +39,32 @@ sign-off's own extraction.
 | recursion bound | 60 cycles | 49 cycles (`bench_recursion_cycles`), on RTL and in the gate-level runs of both final netlists | both sign-offs | met |
 | gate-level runs | every run from random starts | 24 of 24 at both levels | both sign-offs | met |
 | coverage | 90% of lines and branches | tile 100% and 100%, top 99.6% and 99.5% | both sign-offs | met |
-| mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and one proved equivalent, 19 of 20; top 29 of 30, 17 of 20 and one proved equivalent; tile survivors 2, 18, 25, 12 and 100 and top survivor 90 proven equivalent, top survivors 94 and 108 argued (`make prove-mutants`, `runs/mutant_survivors.rst`) | both sign-offs | met |
+| mutants | 85% of 30, 70% of 20 in control | tile 26 of 30 and one proved equivalent, 19 of 20; top 29 of 30, 18 of 20 and one proved equivalent; tile survivors 2, 18, 25, 12 and 100 and top survivor 90 proven equivalent, top survivor 95 argued (`make prove-mutants`, `runs/mutant_survivors.rst`) | both sign-offs | met |
 | FMA against the host `fmaf` | bit-exact | 40,133 of 40,133 vectors | `make check-fma`, CI | met |
 | setup, tile | no negative slack | +15.8 ps | tile sign-off | met |
 | hold, tile | no negative slack | +8.3 ps | tile sign-off | met |
-| setup, top | no negative slack | +11.0 ps | top sign-off | met |
-| hold, top | no negative slack | +10.0 ps SS, +13.1 ps TT, +0.6 ps FF (a scan hop between two clock zones) | top sign-off | met |
-| flat timing across both levels | no negative slack | slow func setup +11.0 ps, hold +10.0 ps; fast hold +0.6 ps; both modes pass | `make check-flat` | met |
-| `core_clk` insertion delay | 595 ps (520 planned) | 552.1 ps | `make check-clocks` | met (over the plan) |
-| `core_clk` skew, tiles and top | 100 ps | 336.7 ps over every sink, the FIFO macros' clock pins (215.4 to 450.9 ps) ahead of the registers (498.8 to 552.1 ps); the registers alone 53.2 ps | `make check-clocks` | open |
-| `fab_clk` insertion delay | 350 ps (300 planned) | 270.1 ps | `make check-clocks` | met |
+| setup, top | no negative slack | +8.6 ps | top sign-off | met |
+| hold, top | no negative slack | +12.4 ps SS, +14.5 ps TT, +4.2 ps FF (a scan hop from update channel 11 into the spine) | top sign-off | met |
+| flat timing across both levels | no negative slack | slow func setup -20.4 ps (TNS -612.5 ps, the core reset's broadcast into tile 11), hold +12.4 ps; fast hold +3.7 ps; shift mode passes | `make check-flat` | open |
+| `core_clk` insertion delay | 595 ps (520 planned) | 551.2 ps | `make check-clocks` | met (over the plan) |
+| `core_clk` skew, tiles and top | 100 ps | 345.5 ps over every sink, the FIFO macros' clock pins (205.7 to 437.9 ps) ahead of the registers (495.0 to 551.2 ps); the registers alone 56.2 ps | `make check-clocks` | open |
+| `fab_clk` insertion delay | 350 ps (300 planned) | 275.9 ps | `make check-clocks` | met |
 | reset crossings | no register of the other clock takes a reset's assertion | none but the first flops of the two `mscg_sync` | `make check-reset-cones`, CI | met |
-| port skew | 50 ps `core_clk`, 45.5 ps `fab_clk` | 12.7 ps and 18.6 ps in func mode, at the worst corner | top sign-off | met |
-| clock slew | 60 ps at typical | 38.9 ps at the top, 26.8 ps in the tile | both sign-offs | met |
-| data slew | 320 ps | no pin over at any corner in sign-off (worst 312.4 ps at the top); no pin over at SS or FF across both levels, flat | both sign-offs; `make check-flat-slew` | met |
+| port skew | 50 ps `core_clk`, 45.5 ps `fab_clk` | 9.9 ps and 19.0 ps in func mode, at the worst corner | top sign-off | met |
+| clock slew | 60 ps at typical | 37.6 ps at the top, 26.8 ps in the tile | both sign-offs | met |
+| data slew | 320 ps | no pin over at any corner in sign-off (worst 303.8 ps at the top); no pin over at SS or FF across both levels, flat | both sign-offs; `make check-flat-slew` | met |
 | static drop, tile | 0.5% | VDD 0.396%, VSS 0.379% | tile sign-off | met |
-| static drop, top | 2.5% | VDD 1.667%, VSS 1.418%, from all M9 pins, macros at 8.3 mW | top sign-off | met |
-| static drop, sum | 3% per rail | VDD 2.063%, VSS 1.797% | `make check-drop` | met |
+| static drop, top | 2.5% | VDD 1.668%, VSS 1.416%, from all M9 pins, macros at 8.3 mW | top sign-off | met |
+| static drop, sum | 3% per rail | VDD 2.064%, VSS 1.795% | `make check-drop` | met |
 | DRC, LVS, routing | clean | clean at both levels | both sign-offs | met |
 | no input port on a clock-gate enable | none | none at either level | `make check-gate-enables` | met |
-| SLVT share | at most 32% per level | tile 0.24%, top 4.12% | `make check-layout-tile`, `check-layout-top` | met |
+| SLVT share | at most 32% per level | tile 0.24%, top 4.17% | `make check-layout-tile`, `check-layout-top` | met |
 | tile utilization | 58% starting | 61.2% routed | `make check-layout-tile` | met |
 | top outline | aspect 1.0 to 1.3, channels of 12 um or less, 118,400 um2 | 378.2 x 312.9 um (118,355 um2), 1.21, 11.70 to 11.90 um | `make check-layout-top` | met |
 | scan | every chain shifts | 28 chains, 38,689 flops at the top, longest 2,671 | `make check-scan-top` | met |
 | reset | no control output unknown after reset | both levels | `make check-reset` | met |
-| power on the workload | estimate | 449.3 mW at TT (FIFO macros 199.3 mW on the typical-only model) | top sign-off | estimate |
-| cells | about 328,000 | 331,366 logic cells (sign-off's count: 12 x 24,962 in the tiles and the top's own), 54,631 placed in the top | top sign-off | met by sign-off's count |
+| power on the workload | estimate | 448.9 mW at TT (FIFO macros 199.4 mW on the typical-only model) | top sign-off | estimate |
+| cells | about 328,000 | 331,396 logic cells (sign-off's count: 12 x 24,962 in the tiles and 31,852 of the top's own), 54,854 placed in the top | top sign-off | met by sign-off's count |
 
 ## Layout of the repository
 
@@ -104,12 +107,13 @@ in 13 min 25 s, on a clean clone of c788bd5 with `CI_THREADS=6`, beside a sign-o
 eight threads, in 23 min 28 s, and on a clean clone of af436ed with `CI_THREADS=6`, beside a
 detailed route on eight threads, in 22 min 37 s. With `make check-reset-cones` added it has 14
 steps, and on a clean clone of 878a91f with `CI_THREADS=6`, beside the flat checks of the layout
-run, it passed all 14 in 24 min 15 s.
+run, it passed all 14 in 24 min 15 s, and on a clean clone of 63f5b61 with `CI_THREADS=6`, beside
+the tile's layout run on eight threads, in 19 min 34 s (1,174 s).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs `signoff run` on each level
 and then the project's own checks on the final netlists. In the run of the current layout, on eight
-threads, the tile took 31 min to its views, the top 3 h 35 min from synthesis to GDS, of which
-2 h 20 min was detailed routing, and the top's sign-off 46 min 37 s (`runs/top_route_6.rst`).
+threads, the tile took 23 min to its views, the top 3 h 41 min from synthesis to GDS, of which
+2 h 28 min was detailed routing, and the top's sign-off 37 min 34 s on nine threads (`runs/top_route_7.rst`).
 The checks are
 `check-scan-tile`, `check-scan-top`, `check-reset`, `check-layout-tile`, `check-layout-top`,
 `check-drop`, `check-clocks`, `check-flat`, `check-flat-slew`,
@@ -121,22 +125,28 @@ with the targets in `flow/tile.mk` and `flow/top.mk`.
 
 ## Open items
 
-- `core_clk` skew over every sink is 336.7 ps at SS, over the 100 ps limit: the 24 FIFO macros'
-  clock pins (215.4 to 450.9 ps) are clocked ahead of the registers (498.8 to 552.1 ps) to meet
-  their 50 ps hold, and the flow holds only the registers within the limit (53.2 ps). Bringing the
+- Flat timing of both levels (`make check-flat`) reads -20.4 ps of setup at SS (TNS -612.5 ps)
+  on the synchronized core reset's broadcast from `u_core_reset_sync` into tile 11 (`u_coef`
+  registers), where the top's sign-off and the post-route stage, which time the tile by its
+  Liberty view, read every path with at least +8.6 and +8.3 ps. The flow has no step that closes
+  timing on the flat netlists, and no ECO on this path has been made (`signoff/pending`,
+  `runs/top_route_7.rst`).
+- `core_clk` skew over every sink is 345.5 ps at SS, over the 100 ps limit: the 24 FIFO macros'
+  clock pins (205.7 to 437.9 ps) are clocked ahead of the registers (495.0 to 551.2 ps) to meet
+  their 50 ps hold, and the flow holds only the registers within the limit (56.2 ps). Bringing the
   macros within the limit would need hold delay cells on every macro input pin and has not been
   tried (`signoff/pending`).
-- Eight buffers of the top's repair drive no load (`load_slew11255`, `wire11261` and six more
+- Ten buffers of the top's repair drive no load (`load_slew11246`, `max_length11243` and eight
   `wire` buffers), as the flat checks report; they add no function and were left in place.
-- Hold at the fast corner is +0.6 ps, on a scan hop between the gated clocks of update channels 8
-  and 5, after the post-route stage swapped two of channel 8's clock buffers to LVT
-  (`runs/top_route_6.rst`).
-- The hand-off's typical and fast Liberty views of the top give a `core_clk` clock tree path of
-  at most 230.1 and 205.6 ps, below the flat register latencies (442.5 and 385.2 ps); the slow view
-  gives 501.1 ps. The cause has not been found (`doc/integration.rst`, Run figures).
-- `core_clk` insertion delay is 552.1 ps at SS, within the 595 ps limit and over the plan's 520 ps.
-- Top mutants 94 and 108 survive on reasoning, not proof; tile mutants 12 and 100 are proven
-  equivalent under the top's rules, which are proven on `yapok_mscg`, but the tile proofs start
-  from zeros, not from every state a reset leaves (`runs/mutant_survivors.rst`).
+- Hold at the fast corner is +4.2 ps in sign-off and +3.7 ps flat, on a scan hop from update
+  channel 11 into the spine.
+- With the shift mode's 8 fF load, the post-route stage reads the port pins `scan_out[24]` and
+  `scan_out[26]` at 387.2 and 353.5 ps, at the end of long wires from their SLVT buffers; sign-off's
+  slew check judges the cells' pins (worst 303.8 ps), and the ports' own transition is not held to
+  the 320 ps limit by any check (`runs/top_route_7.rst`).
+- `core_clk` insertion delay is 551.2 ps at SS, within the 595 ps limit and over the plan's 520 ps.
+- Top mutant 95 survives on reasoning, not proof; tile mutants 12 and 100 are proven equivalent
+  under the top's rules, which are proven on `yapok_mscg`, but the tile proofs start from zeros, not
+  from every state a reset leaves (`runs/mutant_survivors.rst`).
 - Power, the top's drop and the top's timing views rest on the typical-only `fakeregfile_128x64`
   model, and the drop assumes every M9 strap fed; they are estimates.
