@@ -430,6 +430,15 @@ the tile's registers. The stall leaves the spine register on the same path as th
 tile, the fanout from the stall's port register to the clock-gate enables is split over the replicated
 hold registers, which take one full cycle.
 
+The top's flow times each tile through the tile's Liberty view of the corner. The view gives each
+input pin one setup and one hold value, computed from an ideal transition at the pin and without the
+derate on the tile's own cells, so a path into a tile whose first cells inside it are slow at the
+transition that the top brings can read better through the view than in the flat netlist. The
+post-route stage therefore ends with a flat round: both levels' netlists are linked flat on the
+flow's parasitics, the top's cells on paths under 3 ps of setup at SS, in either mode, are swapped
+from LVT to SLVT, and a swap is made only where hold at FF in both modes stays at 2 ps or more, or no
+worse than it was, through the cell and the drivers of its inputs.
+
 Clocks
 ------
 

@@ -44,7 +44,10 @@ TOP_ROUTE_VARS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS RO
 # the hooks are hashed through their variables, and the file that they source here
 TOP_ROUTE_FILES = $(ROOT)/flow/scripts/top_port_hold.tcl
 TOP_ECO_VARS = RCX_RULES DONT_USE_CELLS
-TOP_ECO_FILES = $(ROOT)/flow/scripts/top_eco_extract.tcl $(ROOT)/flow/scripts/top_eco.tcl
+TOP_ECO_FILES = $(ROOT)/flow/scripts/top_eco_extract.tcl $(ROOT)/flow/scripts/top_eco.tcl \
+  $(ROOT)/flow/scripts/top_flat_eco.tcl $(ROOT)/flow/scripts/top_flat_eco_apply.tcl $(ROOT)/scripts/flat_design.tcl \
+  $(addprefix $(ROOT)/flow/constraints/yapok_mscg,_func.sdc _shift.sdc _clocks.sdc _ports.sdc _scan.sdc) \
+  $(TOP_TILE_RESULTS)/6_final.v $(TOP_TILE_RESULTS)/6_final.spef
 TOP_FINAL_VARS = PRE_FINAL_REPORT_TCL ADDITIONAL_GDS GDS_ALLOW_EMPTY PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
 # a stamp takes a new date only when the values of its settings or the contents of their files change
@@ -108,10 +111,42 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
 	$(TOP_ORFS) do-route
 	touch $@
 
+# The flat round of the post-route stage: both levels' netlists linked flat in sta on the flow's
+# parasitics (the tile's final ones and the top's from top_eco_extract.tcl), setup at the slow corner
+# in both modes, then hold at the fast corner in both modes on the swaps that setup chose; a swap is
+# made when both hold sessions keep it. Args: pass, corner, mode, input list.
+TOP_LOGS = $(TOP_WORK)/logs/asap7/yapok_mscg/base
+TOP_FLAT_THREADS ?= 4
+define top_flat_eco
+FLAT_LEVEL=top FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_ECO_PASS=$(1) \
+  FLAT_TILE_NETLIST=$(TOP_TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TOP_TILE_RESULTS)/6_final.spef \
+  FLAT_TOP_NETLIST=$(TOP_RESULTS)/5_4_eco.v FLAT_TOP_SPEF=$(TOP_RESULTS)/5_4_eco.spef \
+  FLAT_ECO_IN=$(TOP_RESULTS)/$(4) FLAT_ECO_OUT=$(TOP_RESULTS)/5_5_flat_$(1)_$(2)_$(3).txt \
+  timeout 1800 sta -no_init -no_splash -exit -threads $(TOP_FLAT_THREADS) $(ROOT)/flow/scripts/top_flat_eco.tcl \
+  > $(TOP_LOGS)/5_5_flat_$(1)_$(3).log 2>&1 || { echo "flat round $(1) $(3): sta exited with status $$?, see $(TOP_LOGS)/5_5_flat_$(1)_$(3).log" >&2; exit 1; }
+endef
+
+# the flat round needs the routed tile's netlist and parasitics
+$(TOP_TILE_RESULTS)/6_final.v $(TOP_TILE_RESULTS)/6_final.spef &:
+	$(MAKE) -C $(ROOT) tile-final
+
 # the post-route repair reads the routed database that it keeps aside, so it can run again alone
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done | $(TOP_TILE_RESULTS)/6_final.v \
+  $(TOP_TILE_RESULTS)/6_final.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(TOP_RESULTS)/5_5_flat_*.txt
+	$(call top_flat_eco,setup,slow,func) & a=$$!; $(call top_flat_eco,setup,slow,shift) & b=$$!; \
+	  wait $$a; sa=$$?; wait $$b; sb=$$?; [ $$sa = 0 ] && [ $$sb = 0 ]
+	sort -u $(TOP_RESULTS)/5_5_flat_setup_slow_func.txt $(TOP_RESULTS)/5_5_flat_setup_slow_shift.txt \
+	  > $(TOP_RESULTS)/5_5_flat_setup.txt
+	$(call top_flat_eco,hold,fast,func,5_5_flat_setup.txt) & a=$$!; \
+	  $(call top_flat_eco,hold,fast,shift,5_5_flat_setup.txt) & b=$$!; \
+	  wait $$a; sa=$$?; wait $$b; sb=$$?; [ $$sa = 0 ] && [ $$sb = 0 ]
+	grep -Fx -f $(TOP_RESULTS)/5_5_flat_hold_fast_func.txt $(TOP_RESULTS)/5_5_flat_hold_fast_shift.txt \
+	  > $(TOP_RESULTS)/5_5_flat_swaps.txt || [ $$? = 1 ]
+	FLAT_ECO_SWAPS=$(TOP_RESULTS)/5_5_flat_swaps.txt \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_flat_eco_apply.tcl RUN_LOG_NAME_STEM=5_5_flat_apply
 	touch $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/eco.done

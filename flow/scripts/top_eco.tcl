@@ -498,3 +498,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $results/5_route.odb
 file copy -force $results/5_route_unrepaired.sdc $results/5_route.sdc
+# the netlist for the flat round (top_flat_eco.tcl)
+write_verilog -remove_cells [find_physical_only_masters] $results/5_4_eco.v
