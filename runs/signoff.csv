@@ -23,7 +23,7 @@ yapok_mscg,exceptions,13
 yapok_mscg,hold_slack_ns,0.004168
 yapok_mscg,max_delays_ns,0.909
 yapok_mscg,period_ns,1
-yapok_mscg,power_mw,448.943
+yapok_mscg,power_mw,448.944
 yapok_mscg,setup_slack_ns,0.008555
 yapok_mscg,synth_cells,33516
 yapok_mscg,timed_endpoints,47442

@@ -8,7 +8,7 @@ the first pair of the sweep configured after the reset. In ``mscg_fifo_in`` a wo
 accepted opens its packet while the core reset reaches the fabric side, in whatever state the port
 is, and not only when the port leaves RUN. The tile's RTL is unchanged, and the flow of both levels
 is that of the sixth layout (:doc:`top_route_6`, flow of 878a91f), apart from the post-route
-stage's slew round, which 04ede83 changes (below).
+stage's slew round, which 04ede83 changes, and its flat round, which e1687e4 adds (below).
 
 The run is the steps of ``make signoff`` in one clone of 63f5b61 (the RTL of 8d6727b with its bench
 test, the documents and the mutant record) on eight threads (``NUM_CORES`` of the Makefile),
@@ -16,8 +16,10 @@ started at 23:36 UTC on 2026-12-25 with an empty build folder: ``make tile-views
 top-synth`` to ``make top-final`` one stage after the other, then ``signoff run`` on each level and
 the project's own checks on their outputs. After the first sign-off of the top the clone was
 updated to 04ede83, and the post-route stage, the final report and the top's sign-off ran again.
-The stages' hashes (``flow/top.mk``) show that only the post-route stage's inputs changed, so
-``make`` at 04ede83 rebuilds this layout.
+``make check-flat`` then failed on that database. On 2026-12-26 from 07:18 UTC the clone, updated to
+e1687e4, ran the post-route stage, the final report and the top's sign-off a third time, and the
+top's own checks after them. The stages' hashes (``flow/top.mk``) show that only the post-route
+stage's inputs changed each time, so ``make`` at e1687e4 rebuilds this layout.
 
 The bench test
 --------------
@@ -106,6 +108,16 @@ Stages
    * - top sign-off, second
      - 37 min 34 s (nine threads)
      - ``SIGNOFF PASS yapok_mscg: 29 passed``
+   * - post-route stage, third (e1687e4)
+     - 16 min 32 s
+     - the same 37 setup and 4 slew swaps through the views; the flat round's setup sessions 5 min
+       47 s, its hold sessions 7 min 6 s, two side by side on four threads each; 9 swaps (below)
+   * - final report and GDS, third
+     - 4 min 32 s
+     -
+   * - top sign-off, third
+     - 33 min 26 s (nine threads)
+     - ``SIGNOFF PASS yapok_mscg: 29 passed``
 
 The top's stages ran from 00:00 to 03:41 UTC, 3 h 41 min from synthesis to the first GDS. The tile's
 sign-off ran twice. The first run, with ``--record``, found no locked limits beside the clone, so
@@ -117,8 +129,6 @@ Every stage gave the same result as a first run of the same commits on another m
 reached the final report and GDS before that machine was replaced and its build folder lost: the
 same detailed-route violation counts, the same global-route repairs and the same 37 swaps. That run
 was not signed off.
-
-SIGNOFF
 
 Sign-off
 --------
@@ -132,9 +142,12 @@ Sign-off
     figures: ... cell_area_um2=7967.6 wire_length_um=7.0465e+05 power_mw=448.94 period_ns=1
       setup_slack_ns=0.008555 hold_slack_ns=0.004168 timed_endpoints=47442 ...
 
-The top's second run wrote its figures to ``runs/signoff.csv`` (``--record``). Its mutant draw
-caught 29 of 30 and 18 of 20 in control, with 107 proved equivalent by the command (survivors 20,
-90 and 95, as in the draw of 53f40db in :doc:`mutant_survivors`). ``make prove-mutants``, with the
+The top's figures above are those of its second run, at 04ede83. The third run, at e1687e4 after
+the flat round, gave the same figures but for the power's third decimal (448.944 against 448.943
+mW), the same worst paths at every corner and mode, and the same mutant draw, and wrote its figures
+to ``runs/signoff.csv`` (``--record``). The draw caught 29 of 30 and 18 of 20 in control, with 107
+proved equivalent by the command (survivors 20, 90 and 95, as in the draw of 53f40db in
+:doc:`mutant_survivors`). ``make prove-mutants``, with the
 ``mutants.csv`` of this run's tile sign-off and of a partial top run on the same clone
 (``--only lock,design,bench,coverage,mutants``, which passed with the same survivors), passed in
 12 min 2 s: the top's rules proof and the proofs of tile mutants 12 and 100 and top mutant 90
@@ -174,10 +187,12 @@ passed, and their controls failed.
 Own checks
 ----------
 
-``check-scan-tile``, ``check-scan-top`` (28 chains, 38,689 flops, 44,097 shift cycles),
-``check-reset``, ``check-layout-tile``, ``check-layout-top`` (SLVT 4.17%), ``check-gate-enables``
-and ``check-drop`` (VDD 2.064%, VSS 1.795%) pass. ``check-clocks`` fails on the skew over every
-sink, as on the sixth layout:
+The top's checks below ran on the outputs of the third run (e1687e4), the tile's on the tile's
+sign-off at 63f5b61. ``check-scan-tile``, ``check-scan-top`` (28 chains, 38,689 flops, 44,097
+shift cycles), ``check-reset``, ``check-layout-tile``, ``check-layout-top`` (SLVT 2,231 of 53,312
+logic cells, 4.18%; 4.17% before the flat round), ``check-gate-enables``, ``check-drop`` (VDD
+2.064%, VSS 1.795%) and ``check-flat`` pass. ``check-clocks`` fails on the skew over every sink, as
+on the sixth layout:
 
 .. code-block:: text
 
@@ -188,26 +203,19 @@ sink, as on the sixth layout:
     core_clk skew 345.5 ps, limit 100 ps, FAIL
     fab_clk insertion delay 275.9 ps, limit 350 ps, pass
 
-``check-flat`` fails at the slow corner in func mode:
+``check-flat`` passes:
 
 .. code-block:: text
 
-    flat yapok_mscg slow func: setup WNS -20.4 ps TNS -612.5 ps, hold WNS 12.4 ps TNS 0.0 ps, FAIL
+    flat yapok_mscg slow func: setup WNS 3.1 ps TNS 0.0 ps, hold WNS 12.4 ps TNS 0.0 ps, pass
     flat yapok_mscg slow shift: setup WNS 4455.7 ps TNS 0.0 ps, hold WNS 12.4 ps TNS 0.0 ps, pass
     flat yapok_mscg fast func: setup WNS 173.2 ps TNS 0.0 ps, hold WNS 3.7 ps TNS 0.0 ps, pass
     flat yapok_mscg fast shift: setup WNS 4961.6 ps TNS 0.0 ps, hold WNS 3.7 ps TNS 0.0 ps, pass
 
-The worst path starts at the core reset synchronizer's output (``u_core_reset_sync/sync_n``,
-launched at 509.5 ps) and runs through nine cells of the top (``u_core_reset_sync/_5_`` and ``_6_``,
-``wire21470``, ``wire21469``, ``place8516``, ``place8514``, ``wire11155``, ``wire11154``,
-``place8511``, all LVT) into tile 11, where ``input317`` and ``place2034`` (fanout 101) spread the
-reset to the synchronous resets of ``u_coef``; it arrives at ``beta_k[2]`` at 1,432.5 ps against
-1,412.1 ps required. The top's sign-off and the post-route stage time the same path through the
-tile's Liberty view and read it with positive slack (their worst setup is +8.6 and +8.3 ps
-elsewhere), so the view is at least 29 ps more optimistic than flat timing here. ``make check-flat``
-on the first post-route database, with the first sign-off's outputs, gave the same four lines. No
-stage of the flow times the flat netlists, and no ECO has been made for this path;
-``signoff/pending`` lists it.
+Its worst setup path runs from tile 9's ``u_update/residual[30]`` through the tile's scan output
+into the port ``scan_out[19]``, which func mode constrains as an output; the top's sign-off reads
+the same end at +13.2 ps through the view. On the second run's outputs it had failed; the flat
+round below is what changed.
 
 ``check-flat-slew``, on the netlists and parasitics of both sign-off runs, passes:
 
@@ -255,6 +263,69 @@ database that it keeps aside, with the same 37 setup swaps, and swapped four dri
 The two violations left are the port pins ``scan_out[24]`` and ``scan_out[26]`` themselves, at
 387.2 and 353.5 ps against the stage's 304 ps target, at the end of the long wires from their
 buffers. Sign-off judges the cells' pins, not the ports. The final report and GDS then ran again.
+
+Flat round of the post-route stage
+----------------------------------
+
+On the second run's outputs ``make check-flat`` failed at the slow corner in func mode:
+
+.. code-block:: text
+
+    flat yapok_mscg slow func: setup WNS -20.4 ps TNS -612.5 ps, hold WNS 12.4 ps TNS 0.0 ps, FAIL
+    flat yapok_mscg slow shift: setup WNS 4455.7 ps TNS 0.0 ps, hold WNS 12.4 ps TNS 0.0 ps, pass
+    flat yapok_mscg fast func: setup WNS 173.2 ps TNS 0.0 ps, hold WNS 3.7 ps TNS 0.0 ps, pass
+    flat yapok_mscg fast shift: setup WNS 4961.6 ps TNS 0.0 ps, hold WNS 3.7 ps TNS 0.0 ps, pass
+
+The worst path starts at the core reset synchronizer's output (``u_core_reset_sync/sync_n``,
+launched at 509.5 ps) and runs through nine LVT cells of the top (``u_core_reset_sync/_5_`` and
+``_6_``, ``wire21470``, ``wire21469``, ``place8516``, ``place8514``, ``wire11155``, ``wire11154``,
+``place8511``) into tile 11 at ``core_rst_n``, where ``hold2638``, ``input317`` and ``place2034``
+(fanout 101) spread the reset to the synchronous resets of ``u_coef``; it arrives at ``beta_k[2]``
+at 1,432.5 ps against 1,412.1 ps required. The 45 failing endpoints are all in tile 11's ``u_coef``;
+tile 9's, through the same first four cells, had +4.0 ps and more.
+
+The top's sign-off and the post-route stage time this path through the tile's Liberty view, which
+gives ``core_rst_n`` one scalar setup value, 119.6 ps for a falling input: in the tile alone, on
+either the flow's or sign-off's parasitics, the data reaches ``beta_k[2]`` 300.3 ps after an ideal
+edge at the pin, the clock 200.5 ps after it, and the flop needs 19.8 ps. In the flat netlist the
+top brings a 53.2 ps transition to the pin, so ``hold2638`` (``BUFx2``) takes 40.8 ps where it took
+17.9, and the 1.05 late derate reaches the tile's cells, which the view's value leaves out: the same
+cells need 338.0 - 204.0 + 19.8 = 153.8 ps, 34.2 ps more than the view. The view thus reads any
+path into a tile better than flat timing by what a real transition and the derate add to the
+tile's first cells, and the flow's repair before sign-off, which reads only the views, cannot see
+it.
+
+e1687e4 ends the post-route stage with a flat round (``flow/scripts/top_flat_eco.tcl``): both
+levels' netlists linked flat in ``sta`` as ``make check-flat`` links them, on the flow's own
+parasitics (the tile's final SPEF and the stage's extraction of the top), which read the failing
+path exactly as sign-off's did (-20.4 ps, TNS -612.5 ps). A setup session at SS in each mode swaps
+the top's cells on paths under 3 ps from LVT to SLVT; a hold session at FF in each mode then
+makes those swaps one at a time and keeps those that leave hold through the cell and the drivers
+of its inputs at 2 ps or more, or no worse; a swap is made on the routed database when both hold
+sessions keep it. No wire changes. On this layout:
+
+.. code-block:: text
+
+    flat eco slow func before: setup WNS -20.4 ps, TNS -612.5 ps
+    flat eco setup: u_core_reset_sync/_5_ NOR2x1_ASAP7_75t_L to NOR2x1_ASAP7_75t_SL, through the cell -20.4 ps to -18.2 ps
+    flat eco setup: u_core_reset_sync/_6_ AO21x2_ASAP7_75t_L to AO21x2_ASAP7_75t_SL, through the cell -18.2 ps to -10.3 ps
+    flat eco setup: wire21470 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL, through the cell -10.3 ps to -4.8 ps
+    flat eco setup: wire21469 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL, through the cell -4.8 ps to 3.0 ps
+    flat eco setup: place8516 BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL, through the cell 3.0 ps to 14.5 ps
+    ...
+    flat eco setup: place8511 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, through the cell 36.5 ps to 46.6 ps
+    flat eco slow func round 1 (9 swaps): setup WNS 3.1 ps, TNS 0.0 ps
+    flat eco slow shift round 1 (0 swaps): setup WNS 4455.7 ps, TNS 0.0 ps
+    flat eco fast func after: hold WNS 3.7 ps, TNS 0.0 ps
+    flat eco fast shift after: hold WNS 3.7 ps, TNS 0.0 ps
+    flat eco apply after 9 swaps, through the views: setup 8.3 ps, hold 4.2 ps, slew violations 0
+
+Like the view round, the setup session takes as candidates every cell of the paths under the target
+at the start of a round and keeps each swap that improves setup through the cell, so it swapped all
+nine cells of the path, where the first four had lifted the worst path to the +3.1 ps of
+``scan_out[19]``; the reset broadcast now has 46.6 ps through its last top cell. Hold through the
+swapped cells at FF stayed 61.7 ps or more. The top's SLVT share went from 2,222 to 2,231 of
+53,312 logic cells.
 
 Hand-off
 --------

@@ -8,26 +8,26 @@ x += alpha_s p and p = zeta_s r + beta_s p, at one element per cycle for all shi
 (`yapok_mscg`) with the ingress, the spine register, 24 two-clock FIFO macros and the status egress.
 It targets ASAP7 at 1.0 GHz (`core_clk`) and 1.1 GHz (`fab_clk`) with OpenROAD-flow-scripts.
 
-![routed top of the seventh layout (make signoff steps at 63f5b61 and 04ede83), M8, M9, the front-end, implant and marker layers left out](runs/top_route.png)
+![routed top of the seventh layout (make signoff steps at 63f5b61, 04ede83 and e1687e4), M8, M9, the front-end, implant and marker layers left out](runs/top_route.png)
 
 The layout is the seventh, built by the steps of `make signoff` from an empty build folder on eight
-threads, with the RTL of 8d6727b and the flow of 04ede83 (`runs/top_route_7.rst`). That RTL discards
+threads, with the RTL of 8d6727b and the flow of e1687e4 (`runs/top_route_7.rst`). That RTL discards
 an inbound packet whose first pair waits when a core reset comes, whether the port is open or still
 closed for a fabric reset's clear, takes the core reset into the fabric sides through a 2-flop
 synchronizer and restarts the outbound FIFO's pointers from its clear flag. Both levels give
 `SIGNOFF PASS` on it: `SIGNOFF PASS mscg_tile: 28 passed` and `SIGNOFF PASS yapok_mscg: 29 passed`.
-Two own checks of `make signoff` fail, and they are listed in `signoff/pending`: `make
-check-clocks`, which counts the FIFO macros' clock pins in the `core_clk` skew, and `make
-check-flat`, whose flat timing of both levels reads -20.4 ps of setup at SS on the core reset's
-broadcast into tile 11, which sign-off, timing the tile by its Liberty view, reads with positive
-slack. `make check-flat-slew` finds no pin over the transition limit at either corner. Release 1.0
+One own check of `make signoff` fails, and `signoff/pending` lists it: `make check-clocks`, which
+counts the FIFO macros' clock pins in the `core_clk` skew. `make check-flat`, the flat timing of
+both levels, passes (+3.1 ps of setup at SS) after the post-route stage's flat round, which swapped
+nine cells of the core reset's broadcast into tile 11 to SLVT where the tile's Liberty view had hidden
+-20.4 ps. `make check-flat-slew` finds no pin over the transition limit at either corner. Release 1.0
 (commit 01ae4a1, `doc/release_1_0.rst`) is the layout before these repairs.
 
 ## Targets and results
 
 Every figure is from the run of `runs/top_route_7.rst`: the tile's sign-off at 63f5b61, the top's
-sign-off at 04ede83 (`--record`), and the own checks named, which ran on their outputs at
-04ede83. The FMA vectors are checked in CI on every commit. Setup is at the slow corner (SS,
+third sign-off at e1687e4 (`--record`), and the own checks named, which ran on their outputs at
+e1687e4. The FMA vectors are checked in CI on every commit. Setup is at the slow corner (SS,
 0.63 V, 100 C) and hold at every corner, with 30 and 8 ps of uncertainty and 5% derate, on
 sign-off's own extraction.
 
@@ -45,7 +45,7 @@ sign-off's own extraction.
 | hold, tile | no negative slack | +8.3 ps | tile sign-off | met |
 | setup, top | no negative slack | +8.6 ps | top sign-off | met |
 | hold, top | no negative slack | +12.4 ps SS, +14.5 ps TT, +4.2 ps FF (a scan hop from update channel 11 into the spine) | top sign-off | met |
-| flat timing across both levels | no negative slack | slow func setup -20.4 ps (TNS -612.5 ps, the core reset's broadcast into tile 11), hold +12.4 ps; fast hold +3.7 ps; shift mode passes | `make check-flat` | open |
+| flat timing across both levels | no negative slack | slow func setup +3.1 ps (tile 9 to `scan_out[19]`), hold +12.4 ps; fast hold +3.7 ps; shift mode passes | `make check-flat` | met |
 | `core_clk` insertion delay | 595 ps (520 planned) | 551.2 ps | `make check-clocks` | met (over the plan) |
 | `core_clk` skew, tiles and top | 100 ps | 345.5 ps over every sink, the FIFO macros' clock pins (205.7 to 437.9 ps) ahead of the registers (495.0 to 551.2 ps); the registers alone 56.2 ps | `make check-clocks` | open |
 | `fab_clk` insertion delay | 350 ps (300 planned) | 275.9 ps | `make check-clocks` | met |
@@ -58,7 +58,7 @@ sign-off's own extraction.
 | static drop, sum | 3% per rail | VDD 2.064%, VSS 1.795% | `make check-drop` | met |
 | DRC, LVS, routing | clean | clean at both levels | both sign-offs | met |
 | no input port on a clock-gate enable | none | none at either level | `make check-gate-enables` | met |
-| SLVT share | at most 32% per level | tile 0.24%, top 4.17% | `make check-layout-tile`, `check-layout-top` | met |
+| SLVT share | at most 32% per level | tile 0.24%, top 4.18% | `make check-layout-tile`, `check-layout-top` | met |
 | tile utilization | 58% starting | 61.2% routed | `make check-layout-tile` | met |
 | top outline | aspect 1.0 to 1.3, channels of 12 um or less, 118,400 um2 | 378.2 x 312.9 um (118,355 um2), 1.21, 11.70 to 11.90 um | `make check-layout-top` | met |
 | scan | every chain shifts | 28 chains, 38,689 flops at the top, longest 2,671 | `make check-scan-top` | met |
@@ -108,12 +108,14 @@ eight threads, in 23 min 28 s, and on a clean clone of af436ed with `CI_THREADS=
 detailed route on eight threads, in 22 min 37 s. With `make check-reset-cones` added it has 14
 steps, and on a clean clone of 878a91f with `CI_THREADS=6`, beside the flat checks of the layout
 run, it passed all 14 in 24 min 15 s, and on a clean clone of 63f5b61 with `CI_THREADS=6`, beside
-the tile's layout run on eight threads, in 19 min 34 s (1,174 s).
+the tile's layout run on eight threads, in 19 min 34 s (1,174 s), and on a clean clone of e1687e4
+with `CI_THREADS=6`, beside the top's post-route stage and sign-off, in 21 min 42 s (1,302 s).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs `signoff run` on each level
 and then the project's own checks on the final netlists. In the run of the current layout, on eight
 threads, the tile took 23 min to its views, the top 3 h 41 min from synthesis to GDS, of which
-2 h 28 min was detailed routing, and the top's sign-off 37 min 34 s on nine threads (`runs/top_route_7.rst`).
+2 h 28 min was detailed routing, and the top's last sign-off 33 min 26 s on nine threads; the
+post-route stage with its flat round took 16 min 32 s (`runs/top_route_7.rst`).
 The checks are
 `check-scan-tile`, `check-scan-top`, `check-reset`, `check-layout-tile`, `check-layout-top`,
 `check-drop`, `check-clocks`, `check-flat`, `check-flat-slew`,
@@ -125,12 +127,12 @@ with the targets in `flow/tile.mk` and `flow/top.mk`.
 
 ## Open items
 
-- Flat timing of both levels (`make check-flat`) reads -20.4 ps of setup at SS (TNS -612.5 ps)
-  on the synchronized core reset's broadcast from `u_core_reset_sync` into tile 11 (`u_coef`
-  registers), where the top's sign-off and the post-route stage, which time the tile by its
-  Liberty view, read every path with at least +8.6 and +8.3 ps. The flow has no step that closes
-  timing on the flat netlists, and no ECO on this path has been made (`signoff/pending`,
-  `runs/top_route_7.rst`).
+- The tile's Liberty views give each input one scalar setup and hold value, from an ideal
+  transition at the pin and without the derate on the tile's cells, so they read paths into a tile
+  better than flat timing does (34.2 ps on the core reset's pin of tile 11). The top's sign-off
+  times the tiles by these views; only the post-route stage's flat round and `make check-flat`
+  time the tiles' cells. The flat round swaps only the top's cells between LVT and SLVT, and
+  the top's repair before routing sees only the views (`runs/top_route_7.rst`).
 - `core_clk` skew over every sink is 345.5 ps at SS, over the 100 ps limit: the 24 FIFO macros'
   clock pins (205.7 to 437.9 ps) are clocked ahead of the registers (495.0 to 551.2 ps) to meet
   their 50 ps hold, and the flow holds only the registers within the limit (56.2 ps). Bringing the
