@@ -113,8 +113,9 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
 
 # The flat round of the post-route stage: both levels' netlists linked flat in sta on the flow's
 # parasitics (the tile's final ones and the top's from top_eco_extract.tcl), setup at the slow corner
-# in both modes, then hold at the fast corner in both modes on the swaps that setup chose; a swap is
-# made when both hold sessions keep it. Args: pass, corner, mode, input list.
+# in both modes, with the clock round in func mode, then hold at the fast corner in both modes on the
+# swaps that setup chose; a swap is made when both hold sessions keep it. Args: pass, corner, mode,
+# input list.
 TOP_LOGS = $(TOP_WORK)/logs/asap7/yapok_mscg/base
 TOP_FLAT_THREADS ?= 4
 define top_flat_eco
@@ -136,7 +137,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done | $(TOP_
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	rm -f $(TOP_RESULTS)/5_5_flat_*.txt
-	$(call top_flat_eco,setup,slow,func) & a=$$!; $(call top_flat_eco,setup,slow,shift) & b=$$!; \
+	FLAT_ECO_CLOCK=1 $(call top_flat_eco,setup,slow,func) & a=$$!; $(call top_flat_eco,setup,slow,shift) & b=$$!; \
 	  wait $$a; sa=$$?; wait $$b; sb=$$?; [ $$sa = 0 ] && [ $$sb = 0 ]
 	sort -u $(TOP_RESULTS)/5_5_flat_setup_slow_func.txt $(TOP_RESULTS)/5_5_flat_setup_slow_shift.txt \
 	  > $(TOP_RESULTS)/5_5_flat_setup.txt
