@@ -7,8 +7,9 @@ its north ports on ``fab_clk``. The 12 tiles (``mscg_tile``) and the 24 ``fakere
 macros are placed inside it. The behaviour at the ports is specified in the interface chapter.
 
 The views and figures below are those of the seventh layout, built by the steps of ``make
-signoff`` with the RTL of 8d6727b and the flow of 04ede83 (the layout run, from 23:36 UTC on
-2026-12-25 to 05:50 UTC on 2026-12-26), on which both levels give ``SIGNOFF PASS``. The README
+signoff`` with the RTL of 8d6727b and the flow of 7fd84a8 (the layout run, from 23:36 UTC on
+2026-12-25, whose post-route stage, final report and top sign-off last ran from 08:40 to 10:00 UTC
+on 2026-12-26), on which both levels give ``SIGNOFF PASS``. The README
 lists what stays open.
 
 Run figures
@@ -17,9 +18,9 @@ Run figures
 Every figure that the layout sets is kept in the table below, so that a new run changes this table
 only. "Sign-off" is the layout run's ``signoff run`` of the level named. "Flat clock runs" are the
 project's clock tree script on the netlists and parasitics of both sign-off runs, linked flat, one
-session a corner: ``make clock-figures`` at 04ede83 on the layout run's outputs. Its slow corner
+session a corner: ``make clock-figures`` at 9c445cd on the layout run's outputs. Its slow corner
 equals ``make check-clocks`` of the layout run. "Scan run" is ``make check-scan-top`` and "hand-off"
-is ``make handoff``, both at 04ede83 on the layout run's outputs.
+is ``make handoff``, both at 9c445cd on the layout run's outputs.
 
 Corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V) and fast (FF). Figures that rest on the
 typical-only ``fakeregfile_128x64`` model are marked as estimates.
@@ -32,35 +33,35 @@ typical-only ``fakeregfile_128x64`` model are marked as estimates.
      - Value
      - Run
    * - ``core_clk`` reference arrival of the port budgets (mean of the port registers)
-     - slow 484.3 ps, typical 386.1 ps, fast 336.2 ps
+     - slow 484.2 ps, typical 386.1 ps, fast 336.2 ps
      - top sign-off
    * - ``fab_clk`` reference arrival of the port budgets
      - slow 236.3 ps, typical 188.8 ps, fast 164.9 ps
      - top sign-off
    * - largest distance of a func-mode port register from that arrival
-     - ``core_clk`` 9.9, 8.3, 9.5 ps, ``fab_clk`` 19.0, 17.5, 17.2 ps (slow, typical, fast)
+     - ``core_clk`` 9.8, 8.3, 9.5 ps, ``fab_clk`` 19.0, 17.5, 17.2 ps (slow, typical, fast)
      - top sign-off
    * - ``core_clk`` insertion delay, latest register of tiles and top
-     - slow 551.2 ps, typical 436.0 ps, fast 380.1 ps
+     - slow 545.5 ps, typical 436.0 ps, fast 380.1 ps
      - flat clock runs
    * - ``core_clk`` registers, earliest to latest
-     - slow 495.0 to 551.2 ps, typical 390.4 to 436.0 ps, fast 332.9 to 380.1 ps
+     - slow 495.0 to 545.5 ps, typical 390.4 to 436.0 ps, fast 332.9 to 380.1 ps
      - flat clock runs
    * - ``core_clk`` skew across tiles and top, registers alone
-     - slow 56.2 ps, typical 45.7 ps, fast 47.2 ps
+     - slow 50.5 ps, typical 45.7 ps, fast 47.2 ps
      - flat clock runs
    * - ``core_clk`` skew over every sink, macro clock pins included (limit 100 ps, not met)
-     - slow 345.5 ps, typical 271.1 ps, fast 235.9 ps
+     - slow 333.2 ps, typical 267.7 ps, fast 234.1 ps
      - flat clock runs
    * - ``fab_clk`` registers, earliest to latest
      - slow 234.5 to 275.9 ps, typical 183.9 to 222.8 ps, fast 158.2 to 196.4 ps
      - flat clock runs
    * - clock pins of the FIFO macros
-     - ``core_clk`` slow 205.7 to 437.9 ps, typical 164.9 to 357.9 ps, fast 144.2 to 317.1 ps;
+     - ``core_clk`` slow 212.3 to 437.9 ps, typical 168.3 to 357.9 ps, fast 146.0 to 317.1 ps;
        ``fab_clk`` slow 93.2 to 220.7 ps, typical 71.6 to 184.2 ps, fast 60.3 to 165.1 ps
      - flat clock runs
    * - clock tree path of the top's Liberty views, rising edge, minimum to maximum
-     - ``core_clk`` slow 175.7 to 509.7 ps, typical 142.6 to 403.9 ps, fast 126.4 to 354.6 ps.
+     - ``core_clk`` slow 182.0 to 504.3 ps, typical 145.8 to 400.9 ps, fast 128.1 to 354.6 ps.
        ``fab_clk`` slow 68.8 to 244.5 ps, typical 54.7 to 200.2 ps, fast 47.7 to 178.6 ps
      - hand-off
    * - worst setup slack in func mode
@@ -123,10 +124,10 @@ rated periods below, in both modes and at any phase between the two clocks.
      -
 
 Insertion delay counts from the clock port to the latest register, with the port's driver and the
-5% late derate. At the slow corner the built ``core_clk`` tree reaches 551.2 ps, under its limit of
-595 ps and 31.2 ps over the plan's 520 ps, with 56.2 ps of skew among the registers, and ``fab_clk``
+5% late derate. At the slow corner the built ``core_clk`` tree reaches 545.5 ps, under its limit of
+595 ps and 25.5 ps over the plan's 520 ps, with 50.5 ps of skew among the registers, and ``fab_clk``
 reaches 275.9 ps (see Run figures). The FIFO macros' clock pins lead the registers for the macros'
-hold, so the skew over every sink of ``core_clk`` is 345.5 ps, over the 100 ps limit, which is not
+hold, so the skew over every sink of ``core_clk`` is 333.2 ps, over the 100 ps limit, which is not
 met.
 
 The port budgets count from the mean clock arrival at the block's port registers, which sign-off
@@ -346,8 +347,8 @@ Hand-off views
 ``make handoff`` writes the views below into ``build/handoff`` from the final databases of both
 levels. ``manifest.txt`` lists every file with its size and SHA-256 sum and the commit of the
 checkout that wrote it. The layout run wrote the folder at its end, and its manifest names commit
-04ede83, with uncommitted changes, and 22 files. The changes were the run's own outputs in
-``runs/`` (the layout picture and the recorded sign-off figures), which 1bc31f5 commits.
+9c445cd, with uncommitted changes, and 22 files. The change was the run's own layout picture in
+``runs/``, which the commit after 9c445cd commits.
 
 .. list-table::
    :header-rows: 1

@@ -495,7 +495,10 @@ it is built, so that the tree builder does not make a separate macro tree. The m
 of 50 ps at every corner is met by clocking each macro ahead of its drivers, and by delay cells where
 that lead falls short. The registers of the tiles and the top are held within the 100 ps skew limit,
 and the macro clock pins are not: with them the skew of ``core_clk`` exceeds the limit (see the
-integration notes, Run figures), and this requirement is not met.
+integration notes, Run figures), and this requirement is not met. The post-route stage's flat round
+narrows that spread from both ends: a register of the top that arrives after the tiles' latest
+register has its clock gate, the one LVT cell of its branch, swapped to SLVT, and the earliest macro
+clock pin is taken later by swapping its own clock buffer to LVT, each where setup and hold allow.
 
 In the flow each macro clock pin gets a clock buffer of its own, placed beside the nearest branch of
 the same clock whose fast-corner arrival is at least 75 ps earlier than that of the register leaf
@@ -526,7 +529,8 @@ Cells are LVT, with SLVT on critical paths, up to 32% of the cells at each level
 and only the LVT and SLVT libraries are loaded. The clock buffers of the top's tree are SLVT: the
 tree builder's buffers below the taps, the trunk, the taps, the pads and the macro clock buffers.
 The post-route stage swaps a clock buffer below a clock gate to LVT only where a hold miss needs a
-later launch clock (none in the current layout).
+later launch clock (none in the current layout). Its clock round (see Clocks) swaps the clock gates
+of the top's latest registers to SLVT and the earliest FIFO macro's clock buffer to LVT.
 
 Resets
 ------

@@ -150,7 +150,7 @@ extraction. Hold, overflow and DRC are given once the run reaches the stage that
      - 0
      - 7,949 (top's own cells)
    * - :doc:`top_route_7`
-     - 8d6727b (RTL), e1687e4 (post-route stage)
+     - 8d6727b (RTL), 7fd84a8 (post-route stage)
      - ``yapok_mscg``
      - GDS and sign-off
      - +8.6

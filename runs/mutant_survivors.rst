@@ -562,3 +562,17 @@ the controls 0, 1 and 91 failed, as before:
    SBY 20:16:19 [fifo_out_90] DONE (PASS, rc=0)
 
 Survivor 95 still rests on the reasoning given above for the former 94, not on a proof.
+
+Draw of the seventh layout's last top sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's fourth sign-off of the seventh layout (:doc:`top_route_7`, flow of 7fd84a8, RTL of
+8d6727b as in the draw above) caught 29 of 30 and 17 of 20 in control, with 107 proved equivalent
+by the command, and listed four survivors: 20, 90 and 95 as above, and 110, ``'!core_rst_n' stuck
+at 0 in '!core_rst_n || abort_clear', in the logic of u_tile_9.u_update.residual_valid``. Every
+run of the bench passed with it. It is the change of the former 108 (tile 9's residual valid bit
+kept through a core reset), and the reasoning given above for 108 applies to it unchanged: under
+the 16-cycle reset of the interface chapter it cannot reach an output. This is reasoning, not a
+proof. The third sign-off, on the same RTL and benches, listed only 20, 90 and 95; its
+``mutants.csv`` was not kept, so whether 110 was in that draw is not known. Both draws pass the
+control bar of 70%.

@@ -8,7 +8,8 @@ the first pair of the sweep configured after the reset. In ``mscg_fifo_in`` a wo
 accepted opens its packet while the core reset reaches the fabric side, in whatever state the port
 is, and not only when the port leaves RUN. The tile's RTL is unchanged, and the flow of both levels
 is that of the sixth layout (:doc:`top_route_6`, flow of 878a91f), apart from the post-route
-stage's slew round, which 04ede83 changes, and its flat round, which e1687e4 adds (below).
+stage's slew round, which 04ede83 changes, and its flat round, which e1687e4 adds and 7fd84a8 extends
+with a clock round (below).
 
 The run is the steps of ``make signoff`` in one clone of 63f5b61 (the RTL of 8d6727b with its bench
 test, the documents and the mutant record) on eight threads (``NUM_CORES`` of the Makefile),
@@ -18,8 +19,10 @@ the project's own checks on their outputs. After the first sign-off of the top t
 updated to 04ede83, and the post-route stage, the final report and the top's sign-off ran again.
 ``make check-flat`` then failed on that database. On 2026-12-26 from 07:18 UTC the clone, updated to
 e1687e4, ran the post-route stage, the final report and the top's sign-off a third time, and the
-top's own checks after them. The stages' hashes (``flow/top.mk``) show that only the post-route
-stage's inputs changed each time, so ``make`` at e1687e4 rebuilds this layout.
+top's own checks after them, and from 08:40 UTC, updated to 7fd84a8, a fourth time; during that
+run it was updated to 9c445cd, which adds a clock gate model that only the scan check reads. The
+stages' hashes (``flow/top.mk``) show that only the post-route stage's inputs changed each time, so
+``make`` at 7fd84a8 rebuilds this layout.
 
 The bench test
 --------------
@@ -118,6 +121,16 @@ Stages
    * - top sign-off, third
      - 33 min 26 s (nine threads)
      - ``SIGNOFF PASS yapok_mscg: 29 passed``
+   * - post-route stage, fourth (7fd84a8)
+     - 16 min 9 s
+     - the same 41 swaps through the views; flat setup sessions 5 min 49 s, hold sessions 6 min 25 s;
+       the same 9 setup swaps and 6 clock swaps (below)
+   * - final report and GDS, fourth
+     - 3 min 52 s
+     -
+   * - top sign-off, fourth
+     - 33 min 37 s (nine threads)
+     - ``SIGNOFF PASS yapok_mscg: 29 passed``
 
 The top's stages ran from 00:00 to 03:41 UTC, 3 h 41 min from synthesis to the first GDS. The tile's
 sign-off ran twice. The first run, with ``--record``, found no locked limits beside the clone, so
@@ -143,11 +156,18 @@ Sign-off
       setup_slack_ns=0.008555 hold_slack_ns=0.004168 timed_endpoints=47442 ...
 
 The top's figures above are those of its second run, at 04ede83. The third run, at e1687e4 after
-the flat round, gave the same figures but for the power's third decimal (448.944 against 448.943
-mW), the same worst paths at every corner and mode, and the same mutant draw, and wrote its figures
-to ``runs/signoff.csv`` (``--record``). The draw caught 29 of 30 and 18 of 20 in control, with 107
-proved equivalent by the command (survivors 20, 90 and 95, as in the draw of 53f40db in
-:doc:`mutant_survivors`). ``make prove-mutants``, with the
+the flat round, and the fourth, at 7fd84a8 after the clock round, gave the same figures but for the
+power's third decimal (448.944 against 448.943 mW), and the same worst setup and hold paths at every
+corner and mode; the fourth moved the ``core_clk`` reference arrival at SS from 484.3 to 484.2 ps.
+Both wrote their figures to ``runs/signoff.csv`` (``--record``), which equal. The third run's draw
+caught 29 of 30 and 18 of 20 in control, with 107 proved equivalent by the command (survivors 20, 90
+and 95, as in the draw of 53f40db in :doc:`mutant_survivors`). The fourth run's draw caught 29 of 30
+and 17 of 20, with 107 proved equivalent, and listed a survivor 110: ``'!core_rst_n' stuck at 0 in
+'!core_rst_n || abort_clear', in the logic of u_tile_9.u_update.residual_valid``, the mutant that
+:doc:`mutant_survivors` argues as 108 (tile 9's residual valid bit, which under the interface's
+16-cycle reset cannot reach an output). Its runs all passed. The RTL and the benches are the same in
+both runs; the third run's ``mutants.csv`` was not kept, so whether 110 was in its draw is not
+known. Both draws pass the control bar. ``make prove-mutants``, with the
 ``mutants.csv`` of this run's tile sign-off and of a partial top run on the same clone
 (``--only lock,design,bench,coverage,mutants``, which passed with the same survivors), passed in
 12 min 2 s: the top's rules proof and the proofs of tile mutants 12 and 100 and top mutant 90
@@ -174,12 +194,12 @@ passed, and their controls failed.
    * - static drop of the top, VDD and VSS
      - 1.667%, 1.418%
      - 1.668%, 1.416%
-   * - ``core_clk`` registers, SS
+   * - ``core_clk`` registers, SS (flat)
      - 498.8 to 552.1 ps
-     - 495.0 to 551.2 ps
-   * - ``core_clk`` over every sink, SS
+     - 495.0 to 545.5 ps (495.0 to 551.2 ps before the clock round)
+   * - ``core_clk`` over every sink, SS (flat)
      - 215.4 to 552.1 ps (336.7 ps)
-     - 205.7 to 551.2 ps (345.5 ps)
+     - 212.3 to 545.5 ps (333.2 ps; 345.5 ps before the clock round)
    * - top's own cells, area
      - 7,949 um2
      - 7,968 um2
@@ -187,35 +207,40 @@ passed, and their controls failed.
 Own checks
 ----------
 
-The top's checks below ran on the outputs of the third run (e1687e4), the tile's on the tile's
+The top's checks below ran on the outputs of the fourth run (7fd84a8), the tile's on the tile's
 sign-off at 63f5b61. ``check-scan-tile``, ``check-scan-top`` (28 chains, 38,689 flops, 44,097
-shift cycles), ``check-reset``, ``check-layout-tile``, ``check-layout-top`` (SLVT 2,231 of 53,312
-logic cells, 4.18%; 4.17% before the flat round), ``check-gate-enables``, ``check-drop`` (VDD
-2.064%, VSS 1.795%) and ``check-flat`` pass. ``check-clocks`` fails on the skew over every sink, as
-on the sixth layout:
+shift cycles), ``check-reset``, ``check-layout-tile``, ``check-layout-top`` (SLVT 2,235 of 53,312
+logic cells, 4.19%; 4.17% before the flat round), ``check-gate-enables``, ``check-drop`` (VDD
+2.064%, VSS 1.795%) and ``check-flat`` pass. ``check-scan-top`` first stopped with ``scan_shift:
+FAIL: no model for ICGx1_ASAP7_75t_SL``, since the clock round places that gate, and passed with the
+model that 9c445cd adds. ``check-clocks`` fails on the skew over every sink, as on the sixth
+layout:
 
 .. code-block:: text
 
-    core_clk: 34480 registers, latency 495.0 ps at u_spine/bcast_sel[11]$_DFF_P_/CLK to 551.2 ps at u_status/zeta_store[0][57]$_DFFE_PP_/CLK
-      macros: 24 clock pins, 205.7 to 437.9 ps
-    core_clk skew of the registers alone 56.2 ps
-    core_clk insertion delay 551.2 ps, limit 595 ps, pass
-    core_clk skew 345.5 ps, limit 100 ps, FAIL
+    core_clk: 34480 registers, latency 495.0 ps at u_spine/bcast_sel[11]$_DFF_P_/CLK to 545.5 ps at u_status/zeta_store[0][57]$_DFFE_PP_/CLK
+      tile registers: 29136 clock pins, 498.2 to 543.0 ps
+      top registers: 5344 clock pins, 495.0 to 545.5 ps
+      macros: 24 clock pins, 212.3 to 437.9 ps
+    core_clk skew of the registers alone 50.5 ps
+    core_clk insertion delay 545.5 ps, limit 595 ps, pass
+    core_clk skew 333.2 ps, limit 100 ps, FAIL
     fab_clk insertion delay 275.9 ps, limit 350 ps, pass
 
 ``check-flat`` passes:
 
 .. code-block:: text
 
-    flat yapok_mscg slow func: setup WNS 3.1 ps TNS 0.0 ps, hold WNS 12.4 ps TNS 0.0 ps, pass
-    flat yapok_mscg slow shift: setup WNS 4455.7 ps TNS 0.0 ps, hold WNS 12.4 ps TNS 0.0 ps, pass
+    flat yapok_mscg slow func: setup WNS 4.3 ps TNS 0.0 ps, hold WNS 12.4 ps TNS 0.0 ps, pass
+    flat yapok_mscg slow shift: setup WNS 4454.5 ps TNS 0.0 ps, hold WNS 12.4 ps TNS 0.0 ps, pass
     flat yapok_mscg fast func: setup WNS 173.2 ps TNS 0.0 ps, hold WNS 3.7 ps TNS 0.0 ps, pass
-    flat yapok_mscg fast shift: setup WNS 4961.6 ps TNS 0.0 ps, hold WNS 3.7 ps TNS 0.0 ps, pass
+    flat yapok_mscg fast shift: setup WNS 4964.1 ps TNS 0.0 ps, hold WNS 3.7 ps TNS 0.0 ps, pass
 
-Its worst setup path runs from tile 9's ``u_update/residual[30]`` through the tile's scan output
-into the port ``scan_out[19]``, which func mode constrains as an output; the top's sign-off reads
-the same end at +13.2 ps through the view. On the second run's outputs it had failed; the flat
-round below is what changed.
+The worst setup path at SS in func mode runs from tile 9's ``u_update/residual[30]`` through the
+tile's scan output into the port ``scan_out[19]``, which func mode constrains as an output and the
+top's sign-off reads at +12.9 ps through the view; its required time is 1.2 ps later than on the
+third run's outputs, where the same path had +3.1 ps. On the second run's outputs the check had
+failed; the flat round below is what changed.
 
 ``check-flat-slew``, on the netlists and parasitics of both sign-off runs, passes:
 
@@ -327,15 +352,58 @@ nine cells of the path, where the first four had lifted the worst path to the +3
 swapped cells at FF stayed 61.7 ps or more. The top's SLVT share went from 2,222 to 2,231 of
 53,312 logic cells.
 
+Clock round
+-----------
+
+On the third run's outputs ``make check-clocks`` read the ``core_clk`` spread over every sink at
+345.5 ps, 8.8 ps over the sixth layout's 336.7 ps: the earliest macro clock pin
+(``u_fifo_in_0/u_regfile/u_macro/rclk``) at 205.7 ps, against 215.4 ps, and the latest register at
+551.2 ps. A flat session listing the latest sinks found the tiles' registers at 498.2 to 543.0 ps
+and, after them, only top registers: the 33 below the clock gate of ``u_status`` (``_1528_``, net
+``_0968_``) at 550.6 to 551.2 ps and registers below four gates of ``u_ingress`` at up to 544.7 ps.
+Every buffer on those branches is SLVT, and the gates, ``ICGx1_ASAP7_75t_L``, are their only LVT
+cells. Each macro clock pin has a clock buffer of its own (``clkbuf_macro_*``, ``BUFx6f``, SLVT).
+
+7fd84a8 adds a clock round to the flat round's setup session in func mode: the clock gates of the
+top's registers that arrive after the tiles' latest register are swapped to SLVT, latest branch
+first, each kept where the latest of its registers arrives earlier and setup at their data inputs
+and at the gate's enable stays at the floor; then the earliest macro's clock buffer is swapped to
+LVT, kept where setup through the macro stays at the floor, while the earliest macro can move. The
+hold sessions judge a clock cell at the outputs of the registers and at the inputs of the macros
+that it clocks. On this layout:
+
+.. code-block:: text
+
+    flat eco clock: tiles' latest register 543.0 ps, top's latest 551.2 ps
+    flat eco clock: gate u_status/_1528_ ICGx1_ASAP7_75t_L to ICGx1_ASAP7_75t_SL, its 33 registers' latest 551.2 to 545.5 ps, setup at their inputs and the enable 706.7 ps to 702.2 ps
+    flat eco clock: gate u_ingress/_1401__h1_1 ICGx1_ASAP7_75t_L to ICGx1_ASAP7_75t_SL, its 5 registers' latest 544.7 to 538.8 ps, ...
+    flat eco clock: gate u_ingress/_1399__h1_1 ICGx1_ASAP7_75t_L to ICGx1_ASAP7_75t_SL, its 4 registers' latest 544.4 to 538.5 ps, ...
+    flat eco clock: gate u_ingress/_1401_ ICGx1_ASAP7_75t_L to ICGx1_ASAP7_75t_SL, its 20 registers' latest 544.0 to 538.4 ps, ...
+    flat eco clock: gate u_ingress/_1398__h1_1 ICGx1_ASAP7_75t_L to ICGx1_ASAP7_75t_SL, its 4 registers' latest 543.3 to 537.3 ps, ...
+    flat eco clock: macro buffer clkbuf_macro_9 BUFx6f_ASAP7_75t_SL to BUFx6f_ASAP7_75t_L, u_fifo_in_0/u_regfile/u_macro/rclk 205.7 to 212.3 ps, setup through the macro 747.2 ps to 740.5 ps
+    flat eco clock: earliest macro clock pin u_fifo_in_0/u_regfile/u_macro/rclk, its buffer clkbuf_macro_9 (BUFx6f_ASAP7_75t_L) cannot move
+    flat eco clock: core_clk registers' latest 545.5 ps, earliest macro clock pin 212.3 ps, spread over every sink 333.2 ps
+    flat eco hold: clkbuf_macro_9 BUFx6f_ASAP7_75t_SL to BUFx6f_ASAP7_75t_L kept, hold through the cell and its drivers 10.5 ps to 10.5 ps
+    flat eco hold: u_status/_1528_ ICGx1_ASAP7_75t_L to ICGx1_ASAP7_75t_SL kept, hold through the cell and its drivers 5.2 ps to 7.1 ps
+
+(the ``flat eco hold`` lines are the fast func session's; the four ``u_ingress`` gates were kept
+there and in shift mode with hold of 11.3 ps or more after the swap). The ``u_status`` branch stays 2.5 ps after the
+tiles' latest register, since its gate has no faster twin of the same footprint. The stage's
+figures equal those of ``make check-clocks`` on sign-off's parasitics (333.2 ps over every sink,
+50.5 ps among the registers, insertion delay 545.5 ps). A trial of the round on the third run's
+sign-off netlists and parasitics, before it went into the stage, made the same six swaps with the
+same figures.
+
 Hand-off
 --------
 
-``make handoff`` at 04ede83 on this run's final databases wrote 22 files in 6 min 26 s. The clock
-tree paths of the top's Liberty views (rising edge, minimum to maximum) are ``core_clk`` slow 175.7
-to 509.7 ps, typical 142.6 to 403.9 ps and fast 126.4 to 354.6 ps, and ``fab_clk`` slow 68.8 to
-244.5 ps, typical 54.7 to 200.2 ps and fast 47.7 to 178.6 ps. The sixth layout's hand-off gave
-typical and fast ``core_clk`` maxima of 230.1 and 205.6 ps, below the flat register latencies, for
-a cause that was not found; this one's lie below the flat latest registers (``make clock-figures``:
-551.2, 436.0 and 380.1 ps) by 41.5, 32.1 and 25.5 ps at the slow, typical and fast corners, in
-step with the latency, as the port's driver and the 5% derate, which the views leave out, would
-make them.
+``make handoff`` at 9c445cd on the fourth run's final databases wrote 22 files in 3 min 58 s. The
+clock tree paths of the top's Liberty views (rising edge, minimum to maximum) are ``core_clk`` slow
+182.0 to 504.3 ps, typical 145.8 to 400.9 ps and fast 128.1 to 354.6 ps, and ``fab_clk`` slow 68.8
+to 244.5 ps, typical 54.7 to 200.2 ps and fast 47.7 to 178.6 ps. Their ``core_clk`` maxima lie
+below the flat latest registers (``make clock-figures`` at 9c445cd: 545.5, 436.0 and 380.1 ps) by
+41.2, 35.1 and 25.5 ps at the slow, typical and fast corners, in step with the latency, as the
+port's driver and the 5% derate, which the views leave out, would make them. The second run's
+hand-off, at 04ede83, gave ``core_clk`` 175.7 to 509.7, 142.6 to 403.9 and 126.4 to 354.6 ps; the
+sixth layout's gave typical and fast maxima of 230.1 and 205.6 ps, below the flat register
+latencies, for a cause that was not found.
