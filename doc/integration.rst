@@ -348,7 +348,7 @@ Hand-off views
 levels. ``manifest.txt`` lists every file with its size and SHA-256 sum and the commit of the
 checkout that wrote it. The layout run wrote the folder at its end, and its manifest names commit
 9c445cd, with uncommitted changes, and 22 files. The change was the run's own layout picture in
-``runs/``, which the commit after 9c445cd commits.
+``runs/``, which 7ebef62 commits.
 
 .. list-table::
    :header-rows: 1

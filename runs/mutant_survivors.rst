@@ -576,3 +576,9 @@ the 16-cycle reset of the interface chapter it cannot reach an output. This is r
 proof. The third sign-off, on the same RTL and benches, listed only 20, 90 and 95; its
 ``mutants.csv`` was not kept, so whether 110 was in that draw is not known. Both draws pass the
 control bar of 70%.
+
+``make prove-mutants`` at 7ebef62, with the fourth sign-off's ``mutants.csv`` as ``FORMAL_TOP_CSV``
+(where 90 and 91 are the mutants of the proof and its control, as before) and the tile's sign-off
+at 63f5b61 as ``FORMAL_CSV``, ended without an error in 13 min 13 s: the top's rules proof and the
+proofs of tile mutants 12 and 100 and top mutant 90 passed, and the controls 0, 1 and 91 and the two
+rule controls failed.
